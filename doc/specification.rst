@@ -247,3 +247,396 @@ against a limit of 10. The pipeline never stalls. An output buffer of eleven
 entries absorbs back-pressure from ``shot_out_ready``, because
 ``shot_in_ready`` is a registered credit signal and a credit returns two
 edges after its shot leaves.
+
+Field ring
+----------
+
+The shot source's rules are given in the interface chapter, under Field ring.
+This section gives the reasons for them.
+
+A source that waits to offer a shot in cell row *r* needs coarse row *r* + 1.
+Its floor is then at least *r* - 6, so the ring rule allows row *r* + 1 to be
+written, and the combiner never waits for a shot that is waiting for it. Row
+*r* + 1 overwrites row *r* - 7, which lies below the floor, so no later shot
+of the stripe needs it.
+
+The floor also holds back the end of a stripe. If it stayed low after the
+stripe's last shot, or in a stripe without shots, the combiner would stop at
+coarse row floor + 8, the density path would stop behind it, and the stripe
+would never finish. A floor of 127 lets every remaining row be written. The
+next stripe's floor must be in place before the start, because a floor of 127
+left from the previous stripe would let the combiner overwrite rows that the
+first shots of the new stripe still need.
+
+``shot_in_row_limit_valid`` is needed because a limit of 0 is legal and
+states that rows 0 and 1 are written. Without it, the zero that a start
+leaves on the limit would admit a row-0 shot before those rows exist, and the
+shot would be corrected with the previous stripe's field.
+
+``STATUS.BUSY`` covers the end of a stripe. Coarse rows H-2 and H-1 are
+emitted after the last density beat, 256 nodes at one every 8 cycles, which
+takes 2,048 cycles or about 17.8 us. A start in that time would clear the row
+counters while those nodes are still moving, so it is refused.
+
+Weight-window accesses are refused while ``BUSY`` is high because the weights
+are not shadowed. The 256 tiles of a 128-row stripe fill both weight banks,
+so there is no room for a second set.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 8.70 ns
+     - Datapath, SRAMs, shadow registers, deflection pipe
+   * - ``ctrl_clk``
+     - 17.40 ns
+     - AXI4-Lite slave and control registers
+
+``ctrl_clk`` is ``core_clk`` divided by two outside the block. It enters on
+its own pin, with its rising edges aligned to those of ``core_clk``. The SDC
+creates both clocks with a common rising edge at zero, so every crossing is
+timed as a synchronous path, with one core period for setup and a hold check
+against the common edge. There is no synchroniser between the domains.
+
+A control-domain signal is stable for two core cycles, so two core edges
+sample it. The core domain takes a control-domain event exactly once. A
+core-domain signal that the control domain samples must hold for at least two
+core cycles, because only every second core edge is a control edge.
+
+Both clock trees are built to one insertion delay, so that aligned pins give
+aligned registers. The project's own skew script bounds the skew between core
+and control registers at the slow, typical and fast corners. The chip's clock
+tree can still deliver the two pins with some skew, and the chip's timing
+model of the block cannot check it, because the crossing paths lie inside the
+block. An allowance of 0.10 ns for this pin-to-pin skew is therefore added to
+the uncertainty between the two clocks, in both directions and at every
+corner. The integration notes state the same 0.10 ns as a bound for chip
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Uncertainty
+     - Within one clock
+     - Between ``core_clk`` and ``ctrl_clk``
+   * - Setup
+     - 0.26 ns
+     - 0.36 ns (0.26 + 0.10)
+   * - Hold
+     - 0.05 ns
+     - 0.15 ns (0.05 + 0.10)
+
+Resets
+------
+
+Each reset port passes through a two-stage ``fcc_reset_sync`` on its own
+clock, which synchronises assertion and release alike. Every register that
+has a reset takes it synchronously, in its D logic, from the synchronised
+reset of its own domain. Entering and leaving reset are therefore ordinary
+timed paths in both domains, and no clear-to-output arc is left untimed.
+Asynchronous clears are not used, because even after a synchronised assertion
+they would change flops that feed the other domain or the SRAM pins at a time
+that no setup or hold check covers.
+
+Each reset must be low for at least four cycles of its own clock. Two cycles
+take the assertion through the synchroniser. The domain's in-reset state must
+then be seen by at least one edge of the other domain. The control domain
+samples the core at every second core edge, so the core's in-reset state must
+last two core cycles, which gives four ``core_clk`` cycles for
+``core_rst_n``. The core samples the control domain at every core edge, so
+four ``ctrl_clk`` cycles for ``ctrl_rst_n`` leave a margin. The clocks must
+run during reset.
+
+What each reset does alone, which outputs it holds low and from which edge
+transfers are taken again are given in the interface chapter, under Resets.
+The deflection pipe has no reset, because the bus belongs to another block and
+must keep flowing while the engine is in reset. Datapath registers whose
+contents are qualified by a reset valid bit have no reset of their own.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 14 14 22
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``test_mode``
+     - Port budget
+   * - ``func``
+     - 8.70 ns and 17.40 ns
+     - 0
+     - 0
+     - per port, in the integration notes
+   * - ``shift``
+     - both 40.0 ns (25 MHz), aligned
+     - 1
+     - 1
+     - 10 ns of 40
+
+Scan is full scan on eight chains, ``scan_in[k]`` to ``scan_out[k]``. The
+chains are balanced by flop count, and each lies within one clock domain, so
+no shift path crosses between the clocks. The two deflection stages are on
+the core-domain chains. Clock gates are ``fcc_clock_gate`` instances whose
+test enable is ``scan_en``, so every gated register shifts. ``test_mode``
+holds both synchronised resets released, so shift sees no reset.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+The shot pipeline (Shot pipeline, above) takes 9 cycles from the accepting
+edge to ``shot_out_valid``. The limit is 10, so one cycle is spare.
+
+Throughput
+~~~~~~~~~~
+
+Density arrives at one node every 8 core cycles. A coarse node completes only
+during even density rows, one every 8 cycles, so the combiner writes a field
+node every 16 cycles on average. Each write takes the field banks for one
+cycle, in which no shot is accepted. The sustained rate is therefore 15/16 of
+one shot per cycle, which is 937.5 shots per 1000 cycles or 107.8 Mshot/s at
+115 MHz. The workload run measures it over whole coarse rows as ``FIGURE
+shots_per_kcycle``, and the goal is at least 937.
+
+Output buffer
+~~~~~~~~~~~~~
+
+A shot holds one output-buffer credit from the edge that accepts it until the
+credit is back at the input. The shot leaves 9 cycles after acceptance at the
+earliest, and because ``shot_in_ready`` is registered, the freed credit
+reaches the input two edges after the shot leaves. Each credit is therefore
+held for 9 + 2 = 11 cycles, and one shot per cycle needs 11 entries. With 9
+entries the rate would fall to between 818 and 900 shots per 1000 cycles,
+below the 937 required.
+
+Partial-sum schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Every density node costs four read-modify-writes in each partial-sum bank
+(Column accumulator schedule, above). The banks are single-port, so four
+reads and four writes take 8 port cycles, exactly the 8-cycle node interval.
+No port cycle is spare, and the read-add-write loop must close in one core
+cycle.
+
+SRAM timing
+~~~~~~~~~~~
+
+The kit's figures at the slow corner (1.08 V, 125 C) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 13 13
+
+   * - Macro
+     - Clock to read data, typical slew and load
+     - Clock to read data, worst table entry
+     - Address hold
+     - Data hold
+   * - 512x32
+     - 6.4 ns
+     - 6.69 ns
+     - 1.38 ns
+     - 1.07 ns
+   * - 256x64
+     - 5.3 ns
+     - 5.46 ns
+     - 1.38 ns
+     - 1.22 ns
+   * - 256x48
+     - 5.3 ns
+     - 5.57 ns
+     - 1.38 ns
+     - 1.25 ns
+
+A read path has 8.70 ns less 0.26 ns of uncertainty and about 0.44 ns (5% of
+the period) for derating, which leaves about 8.0 ns. The worst read of a
+512x32 bank leaves about 1.3 ns for the wire to the capturing register and its
+setup, so read data goes straight into registers beside the pins, with no
+logic in between. The 256x48 and 256x64 banks keep about 2.4 ns.
+
+The hold requirements of the address and data pins exceed the clock-to-output
+delay of any register that drives them, so hold buffers gather at the pin edge
+of every macro.
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Quantity
+     - Bound
+     - Width
+   * - Row output *r*
+     - At most (9 x 4095 x 65535) >> 12 = 589,671, below 2^20
+     - 20 bits unsigned
+   * - Column term *t*
+     - *r* below 2^20 and *h* below 2^12, shifted right by 8, is below 2^24
+     - 24 bits unsigned
+   * - Partial sum *S*
+     - With a normalised column kernel (coefficients summing to 4096) and a
+       row output of at most 65535, about 65535 x 4096 >> 8, close to 2^20
+     - 24 bits, 4 bits of headroom
+   * - Combiner sum *A*
+     - Four products of a 24-bit unsigned sum and a 10-bit signed weight, each
+       of magnitude below 2^33, so the sum is below 2^35 in magnitude
+     - 36 bits signed
+
+The 4 bits of headroom hold for normalised kernels only. Larger coefficients
+can overflow a partial sum, which wraps in this revision (see Provision for
+the planned change).
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 8 18 14
+
+   * - Bank
+     - Kit macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - Partial sums
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - 416.64 x 191.34
+     - 0.319
+   * - Weights
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - 784.48 x 118.78
+     - 0.186
+   * - Field
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 4
+     - 596.48 x 118.78
+     - 0.283
+   * - Total
+     -
+     - 10
+     -
+     - 0.789
+
+With the planned 0.55 to 0.6 mm2 of standard cells, a starting utilization of
+52% (cells and macros over the core area) needs 2.57 to 2.67 mm2, which at
+the required aspect of two to one is 2.27 to 2.31 mm by 1.13 to 1.16 mm. The
+north row of macros alone is 2.14 mm wide (784.48 + 40 + 596.48 + 120 +
+596.48 um), so the core will lie near 2.3 to 2.4 mm by 1.15 to 1.2 mm. The
+outline is fixed from the measured synthesized area. The measured figures are
+kept in the runs records and the README.
+
+IR drop share
+~~~~~~~~~~~~~
+
+The 3% static drop allowed on each rail is shared between the levels, because
+the drops of the block's grid and the chip's grid and supply add. The block
+takes 2%, the specification's limit for this block, and the chip keeps 1%.
+The block's analysis feeds each net at the assumed crossings of the chip's
+TopMetal2 straps with the block's TopMetal1 straps. The integration notes give
+the chip's share and the assumed strap pitch.
+
+Floorplan
+---------
+
+The macros stand in rows along the north and south edges and around two
+channels, with their pin edges facing the logic that uses them. Every signal
+pin of the kit's macros is on the lower long edge in the macro's own
+orientation, so a macro whose pins face north is mirrored (MX). Macros are at
+least 40 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Region
+     - Macros
+     - Placement
+     - Logic
+   * - South-west
+     - Four partial-sum banks, 2 by 2
+     - Lower pair flush with the south edge, MX, pins north. Upper pair R0,
+       pins south. A channel of about 200 um between the pairs.
+     - The four accumulator loops in the channel. The row filter east of the
+       block, next to the density pins.
+   * - North-west
+     - Two weight banks
+     - Upper bank flush with the north edge, R0, pins south. Lower bank MX,
+       pins north.
+     - The field combiner in the channel between them.
+   * - North-east
+     - Four field banks, 2 by 2
+     - Arranged as the weight banks, continuing their channel. A gap of about
+       120 um between the two bank columns.
+     - The shot interpolator in the channel. The gap carries shots in from
+       the south and shots out to the north edge.
+   * - Centre
+     - None
+     - A horizontal band free of macros between the lower and upper macro
+       rows.
+     - The deflection bus on Metal3 and Metal5, with its first register stage
+       in the west third and its second in the east third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - West
+     - ``defl_in_data``, ``defl_in_valid``, within the band
+   * - East
+     - ``defl_out_data``, ``defl_out_valid``, bit *i* at the height of input
+       bit *i*
+   * - South
+     - Density, shots in with the row sidebands, AXI4-Lite, clocks, resets and
+       test
+   * - North
+     - Shots out
+
+Signals are routed on Metal1 to Metal5. The power grid uses Metal5 over the
+macros and TopMetal1 over the whole core, and TopMetal2 belongs to the chip.
+Because the macros block Metal1 to Metal4, signals cross them only on Metal5.
+The deflection bus therefore has its own band, and the shot links use the gap
+between the field bank columns.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Vertical TopMetal1 straps cover the core
+and are the block's supply pins. Horizontal Metal5 straps run over the macros
+and cross the macros' vertical Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and
+``VSS!``, with ``VDDARRAY!`` connected to VDD. Over the standard cells Metal5
+is left to signals, and the rails reach TopMetal1 through via stacks.
+TopMetal2 is not used by the block.
+
+Provision for the planned change
+--------------------------------
+
+One functional change is planned after netlist freeze. Partial sums will
+saturate instead of wrapping, and a sticky overflow flag will be added to the
+status register. It is about 140 gates and one flop beside the partial-sum
+banks, made on the routed database with the clock tree, macro placement and
+base placement frozen, and with at most 300 cells added or moved. The base
+revision provides for it as follows:
+
+- ``STATUS`` bit 11 is reserved for the flag and reads zero.
+- Placement density near each accumulator loop is kept low enough for about
+  40 new cells per loop.
+- Each loop has an ungated clock leaf and a scan chain segment within reach of
+  the new flop.

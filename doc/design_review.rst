@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again after its first corrections. Every fault found is listed below with its
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named by their plusargs, and their results
+are kept in the runs records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - Because ``shot_in_ready`` is registered, a shot in cell row 21 can be
+       taken while coarse row 22 is still being written. It then waits inside
+       for up to two density rows (about 1,900 cycles against a limit of 10)
+       or reads a ring slot that still holds row 13.
+     - high
+     - Registered sidebands ``shot_in_row_limit`` (out) and
+       ``shot_in_row_floor`` (in). The source offers only shots within the
+       limit, and no taken shot waits. A shot outside [floor, limit] leaves
+       uncorrected, sets ``ORDER_ERROR`` and counts in ``ORDER_COUNT``.
+     - ``+test=order``
+     - bench run
+   * - 2
+     - If a ring row may be overwritten only after the last taken shot has
+       moved past it, a stripe whose first shot is in row 20 stops at row 8.
+       The combiner waits for a shot that waits for row 21. A jump from row 30
+       to row 40 stops a stripe in the same way.
+     - high
+     - Row *j* may be written once *j* <= floor + 7, and the source keeps the
+       floor within six rows of its next shot.
+     - ``+test=order``
+     - bench run
+   * - 3
+     - Coarse row *j* completes only at density row 2\ *j* + 4, so rows H-2
+       and H-1 are never emitted and their shots wait forever. At a stripe
+       start, rows 0 and 1 add onto old sums, and rows -2 and -1 are emitted.
+     - high
+     - Stripe height register. The first term of each coarse row is written,
+       not added. Only rows 0 to H-1 are emitted, rows H-2 and H-1 by a flush
+       after the last density row. Density is zero beyond every edge.
+     - ``+test=stripes``
+     - bench run
+   * - 4
+     - With asynchronous assertion, ``ctrl_rst_n`` falling 0.5 ns before the
+       core edge that takes a weight write lets the core sample a half-cleared
+       request. Static timing does not see this path.
+     - high
+     - Each reset is asserted and released through a synchroniser of its own
+       domain. The core's reset state reaches the control domain through a
+       core-domain flop.
+     - ``+test=core_reset``, ``+test=ctrl_reset``, ``+test=both_resets``,
+       sign-off timing
+     - bench run, sign-off planned
+   * - 5
+     - A shot in cell column 127 needs column 128. The 7-bit column plus one
+       wraps to 0 and blends in a node 127 pitches away, without a flag.
+     - medium
+     - In the last column and the last row the missing corners repeat the
+       last node.
+     - ``+test=edges``
+     - bench run
+   * - 6
+     - With a registered ready, each credit is held for the latency plus two
+       cycles. A 9-entry output buffer allows only 818 to 900 shots per 1000
+       cycles against 937.
+     - medium
+     - Output buffer of latency plus two, 11 entries. The specification
+       derives the credit round trip.
+     - ``+test=workload`` (``shots_per_kcycle``), ``+test=backpressure``
+     - bench run
+   * - 7
+     - Only the column pass decimates, so field nodes are one density pitch
+       apart in x and two in y. With one pitch register, y = 20 density
+       pitches maps to coarse row 20 instead of 10.
+     - medium
+     - Separate ``X_SHIFT`` and ``Y_SHIFT``.
+     - ``+test=edges``
+     - bench run
+   * - 8
+     - Twenty row multipliers in parallel (four bases, five coefficients)
+       bring the plan to about 40,000 to 45,000 cells against 31,000, because
+       the kit has no full-adder cell.
+     - medium
+     - One multiplier per distinct row coefficient, shared by the four bases
+       in four cycles of every node interval. Size still follows the tap
+       count, and throughput does not.
+     - First synthesis, cell count by unit (runs records)
+     - planned
+   * - 9
+     - Sign-off assumes aligned clock pins. If the core tree (about 4,500
+       flops and ten SRAMs) and the control tree (about 800 flops) differ in
+       insertion delay by D, the crossings are signed off with a skew D that
+       the chip does not reproduce.
+     - medium
+     - Both trees built to one insertion delay. The project's own skew script
+       bounds core-to-control register skew. The integration notes ask for
+       aligned pins.
+     - Clock tree run with the skew script at slow, typical and fast
+     - planned
+   * - 10
+     - A block signed off at 3% static drop per rail, plus the chip's own
+       drop, leaves the cells beyond 3%.
+     - medium
+     - The block takes 2% (the specification's limit) and the chip 1%. The
+       integration notes state the chip's share and the assumed TopMetal2
+       pitch.
+     - Sign-off IR drop with sources at the assumed TopMetal2 crossings
+     - planned
+   * - 11
+     - At a stripe start the row limit is 0, which is a legal row. A row-0
+       shot is then accepted before rows 0 and 1 exist and is corrected with
+       the previous stripe's field.
+     - high
+     - Registered output ``shot_in_row_limit_valid``, low until rows 0 and 1
+       are written. A shot taken while it is low is an order error.
+     - ``+test=order``
+     - bench run
+   * - 12
+     - When a stripe's last shot lies well before its last row, or a stripe
+       has no shots, the floor stays low. The combiner stops at row floor + 8
+       and density never finishes.
+     - high
+     - Source rule: floor 127 once the last shot is taken, or from the start
+       of a stripe without shots, and the next stripe's floor presented
+       before its start.
+     - ``+test=order``
+     - bench run
+   * - 13
+     - A new stripe can be started while rows H-2 and H-1 are still being
+       emitted (2,048 cycles), which clears the row counters under nodes that
+       are still moving.
+     - high
+     - ``STATUS.BUSY`` stays high until the last field node is written and no
+       shot is inside. A start while busy is ignored and sets
+       ``START_ERROR``.
+     - ``+test=stripes``, ``+test=registers``
+     - bench run
+   * - 14
+     - Skew between the two clock pins is neither bounded nor signed off. A
+       ``ctrl_clk`` arriving 150 ps late breaks a core-to-control hold check
+       signed off at zero slack, and the chip's timing model of the block does
+       not contain that path.
+     - medium
+     - A bound of 0.10 ns in the integration notes, added to the setup and
+       hold uncertainty between the clocks in both directions.
+     - SDC uncertainty between the clocks, sign-off timing
+     - planned
+   * - 15
+     - Weight writes change a stripe in progress, because the weights are not
+       shadowed. The 256 tiles fill both weight banks.
+     - medium
+     - Window accesses complete with SLVERR and have no effect while
+       ``BUSY`` is high.
+     - ``+test=registers``
+     - bench run
+   * - 16
+     - An asynchronous clear, even after a synchronised assertion, changes
+       flops that feed the other domain or SRAM pins at a time that no timing
+       check covers, because clear-to-output arcs are not timed.
+     - medium
+     - Every register is reset synchronously through its D logic, so entering
+       and leaving reset are ordinary timed paths. A project script checks
+       that no flip-flop's asynchronous set or reset pin in the synthesized
+       netlist is driven by anything but a constant.
+     - ``make check-async-pins`` (``scripts/check_async_pins.py``) on the
+       synthesized netlist
+     - planned
+
+These plan figures were recomputed in the review and hold:
+
+- The partial-sum schedule, four read-modify-writes in eight port cycles
+  with no read overtaking a pending write.
+- The four corners of every cell in four different field banks.
+- The shot latency of 9 cycles.
+- The SRAM read paths at the slow corner. The worst read of 6.69 ns on a
+  512x32 bank leaves about 1.3 ns after uncertainty and derating.
+- The read-add-write loop of the partial sums, with about 4 ns of slack.
+- The two deflection segments, the path from shot to bank address, the port
+  budgets and the pin count of every edge.
+
+One plan figure was low and has been corrected. The address hold of the SRAMs
+at the slow corner reaches 1.38 ns, not 1.1 ns.

@@ -1,0 +1,10 @@
+FCC engine
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
