@@ -1,0 +1,35 @@
+include = "signoff/fcc.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "ctrl_clk"]]
+patience = 4
+
+[files]
+synth = "build/fcc/synth.v"
+odb = "build/fcc/final.odb"
+gds = "build/fcc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/fcc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fcc_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement; functional mode holds scan_en and test_mode low"
+
+[power]
+workload = "test=workload"
