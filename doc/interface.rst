@@ -356,8 +356,8 @@ Registers
      - Bits 11..0: column-filter coefficient *k* of basis *b* (*b* = 0..3,
        *k* = 0..4), unsigned.
 
-``ROW_TAPS`` is 9 in this implementation, so ``ROW_COEF[b][k]`` exists for
-*k* = 0..4.
+``ROW_TAPS`` is 7 in this implementation, so ``ROW_COEF[b][k]`` exists for
+*k* = 0..3, and the addresses of *k* = 4 and 5 give SLVERR.
 
 A write to ``STATUS`` clears each sticky flag whose bit is 1, and a flag that
 is set by an event in the same cycle as its clear stays set. A read that

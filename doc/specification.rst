@@ -37,7 +37,7 @@ Row pass
 
 For density row *i*, column *c* and basis *b*, with density *d*\ [*i*][*c*]
 (16 bits, zero outside 0 <= *c* <= 127) and row coefficients *a*\ [*b*][*k*]
-(12 bits unsigned, *k* = 0..*K*, *K* = (``ROW_TAPS`` - 1)/2 = 4):
+(12 bits unsigned, *k* = 0..*K*, *K* = (``ROW_TAPS`` - 1)/2, which is 3 at the chosen seven taps):
 
     *r*\ [*b*][*i*][*c*] = ( *a*\ [*b*][0] *d*\ [*i*][*c*]
     + sum over *k* = 1..*K* of *a*\ [*b*][*k*] (*d*\ [*i*][*c* - *k*] + *d*\ [*i*][*c* + *k*]) ) >> 12
@@ -482,7 +482,7 @@ Arithmetic widths
      - Bound
      - Width
    * - Row output *r*
-     - At most (9 x 4095 x 65535) >> 12 = 589,671, below 2^20
+     - At most (11 x 4095 x 65535) >> 12 = 720,709 at the largest allowed tap count, below 2^20
      - 20 bits unsigned
    * - Column term *t*
      - *r* below 2^20 and *h* below 2^12, shifted right by 8, is below 2^24

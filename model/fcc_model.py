@@ -2,7 +2,7 @@ import random
 import sys
 
 COLUMNS = 128
-ROW_TAPS = 9
+ROW_TAPS = 7
 ROW_COEFFICIENTS = (ROW_TAPS + 1) // 2
 COLUMN_COEFFICIENTS = 5
 BASES = 4

@@ -182,7 +182,8 @@ def build(scenario):
                 nodes.append((shot, corrected))
 
     header = [height, config.origin_x, config.origin_y, config.pitch_register]
-    header += [rows[b][k] for b in range(model.BASES) for k in range(model.ROW_COEFFICIENTS)]
+    # five row-coefficient slots per basis whatever the tap count, unused ones zero
+    header += [rows[b][k] if k < model.ROW_COEFFICIENTS else 0 for b in range(model.BASES) for k in range(5)]
     header += [columns[b][k] for b in range(model.BASES) for k in range(model.COLUMN_COEFFICIENTS)]
     header += [tiles - first_tile, scenario.pool_per_row, scenario.first_density_row, first_tile]
     files = {

@@ -1,5 +1,5 @@
 module fcc #(
-    parameter ROW_TAPS = 9
+    parameter ROW_TAPS = 7
 ) (
     input  wire         core_clk,
     input  wire         ctrl_clk,

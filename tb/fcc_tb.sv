@@ -20,6 +20,7 @@ module fcc_tb;
     localparam logic [11:0] REG_WIN_RDATA_LO = 12'h02C;
     localparam logic [11:0] REG_WIN_RDATA_HI = 12'h030;
     localparam logic [11:0] REG_ROW_COEF = 12'h100;
+    localparam int ROW_COEFS = 4;
     localparam logic [11:0] REG_COL_COEF = 12'h200;
 
     localparam int STATUS_BUSY = 0;
@@ -994,7 +995,7 @@ module fcc_tb;
             write_ok(REG_PITCH, config_mem[3]);
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    write_ok(REG_ROW_COEF + 12'(32 * b + 4 * k), config_mem[4 + 5 * b + k]);
+                    if (k < ROW_COEFS) write_ok(REG_ROW_COEF + 12'(32 * b + 4 * k), config_mem[4 + 5 * b + k]);
                     write_ok(REG_COL_COEF + 12'(32 * b + 4 * k), config_mem[24 + 5 * b + k]);
                 end
             end
@@ -1007,7 +1008,7 @@ module fcc_tb;
             read_expect(REG_PITCH, config_mem[3]);
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), config_mem[4 + 5 * b + k]);
+                    if (k < ROW_COEFS) read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), config_mem[4 + 5 * b + k]);
                     read_expect(REG_COL_COEF + 12'(32 * b + 4 * k), config_mem[24 + 5 * b + k]);
                 end
             end
@@ -1741,7 +1742,7 @@ module fcc_tb;
             foreach (addresses[i]) read_expect(addresses[i], 32'h0);
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), 32'h0);
+                    if (k < ROW_COEFS) read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), 32'h0);
                     read_expect(REG_COL_COEF + 12'(32 * b + 4 * k), 32'h0);
                 end
             end
@@ -1753,8 +1754,10 @@ module fcc_tb;
             masks = '{32'hFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hF0F, 32'h1FF, 32'hFFFF_FFFF, 32'h0FFF_FFFF};
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    addresses.push_back(REG_ROW_COEF + 12'(32 * b + 4 * k));
-                    masks.push_back(32'hFFF);
+                    if (k < ROW_COEFS) begin
+                        addresses.push_back(REG_ROW_COEF + 12'(32 * b + 4 * k));
+                        masks.push_back(32'hFFF);
+                    end
                     addresses.push_back(REG_COL_COEF + 12'(32 * b + 4 * k));
                     masks.push_back(32'hFFF);
                 end
@@ -1781,7 +1784,7 @@ module fcc_tb;
             read_expect(REG_WIN_RDATA_HI, 32'h123_4567);
 
             step = "unmapped and unaligned addresses";
-            addresses = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h174,
+            addresses = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h110, 12'h130, 12'h170, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h174,
                           12'h180, 12'h1FC, 12'h214, 12'h27C, 12'h280, 12'h2FC, 12'h300, 12'h400, 12'h7FC, 12'h800, 12'hFFC,
                           12'h001, 12'h002, 12'h003, 12'h006, 12'h00D, 12'h011, 12'h029, 12'h02E, 12'h102, 12'h203};
             write_ok(REG_STRIPE_HEIGHT, 32'h21);
@@ -1869,7 +1872,7 @@ module fcc_tb;
             write_ok(REG_PITCH, 32'h0000);
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    write_ok(REG_ROW_COEF + 12'(32 * b + 4 * k), random_word(STREAM_TEST));
+                    if (k < ROW_COEFS) write_ok(REG_ROW_COEF + 12'(32 * b + 4 * k), random_word(STREAM_TEST));
                     write_ok(REG_COL_COEF + 12'(32 * b + 4 * k), random_word(STREAM_TEST));
                 end
             end
@@ -2064,7 +2067,7 @@ module fcc_tb;
             foreach (addresses[i]) read_expect(addresses[i], 32'h0);
             for (int b = 0; b < 4; b++) begin
                 for (int k = 0; k < 5; k++) begin
-                    read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), 32'h0);
+                    if (k < ROW_COEFS) read_expect(REG_ROW_COEF + 12'(32 * b + 4 * k), 32'h0);
                     read_expect(REG_COL_COEF + 12'(32 * b + 4 * k), 32'h0);
                 end
             end
