@@ -271,6 +271,9 @@ offered in the same cycle, the write is taken first, so a read of the
 register just written returns the new value. ``axi_wstrb`` is ignored: every
 write writes all 32 bits, and software must write whole words.
 
+``axi_rdata`` and ``axi_rresp`` hold the last read response until the next
+one, and are zero from a control reset until the first read after it.
+
 An address that is not in the table below, or that is not a multiple of four,
 gives SLVERR: a read returns zero and a write has no effect. Reserved bits
 read zero and ignore writes. Every register resets to zero.

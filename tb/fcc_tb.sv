@@ -1267,6 +1267,7 @@ module fcc_tb;
                         ctrl_rst_n = 1'b0;
                         repeat (4) @(posedge ctrl_clk);
                         @(negedge core_clk);
+                        if (axi_rdata !== 32'h0 || axi_rresp !== 2'b00) fail($sformatf("read data %h, response %0d in control reset", axi_rdata, axi_rresp));
                         ctrl_rst_n = 1'b1;
                     end
                 end
