@@ -375,6 +375,8 @@ module fcc_shot_interpolator (
             end
 
             // x, second stage
+            // The start value joins the product's adder tree at bit 8, so that
+            // bits 23..8 of the sum equal start + ((difference * fraction) >> 8).
             wire signed [24:0] upper_sum = $signed(stage4_upper_difference) * $signed({1'b0, stage4_fraction_x}) + $signed({1'b0, stage4_upper_start, 8'd0});
             wire signed [24:0] lower_sum = $signed(stage4_lower_difference) * $signed({1'b0, stage4_fraction_x}) + $signed({1'b0, stage4_lower_start, 8'd0});
 

@@ -33,3 +33,26 @@ reason = "scan flops and chains are added after placement; functional mode holds
 
 [power]
 workload = "test=workload"
+
+# budgets for ports that the locked limits leave open in func
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ctrl_rst_n"
+modes = ["func"]
+input_ns = [0.0, 8.70]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.175]
+output_ns = [0.0, 2.175]
+driver = "sg13g2_buf_4"
+load_ff = 10

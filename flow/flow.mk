@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+
+FCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(FCC_ROOT)/flow
+BUILD ?= build/fcc
+FCC_SOURCE_ROOT ?= $(FCC_ROOT)
+FCC_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+export TMPDIR := /tmp
+export FCC_ROOT FCC_THREADS
+export FCC_BUILD := $(abspath $(BUILD))
+
+# stage keys
+# Each stage's key is a hash of its own scripts and the key of the stage before it,
+# so a stage is redone exactly when the content of something upstream changes.
+chain_hash = $(firstword $(shell (echo $(1); cat $(2)) | sha256sum))
+
+SYNTH_RTL_FILES := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(FCC_ROOT)/design.json)
+SYNTH_INPUTS := $(addprefix $(FCC_SOURCE_ROOT)/,$(SYNTH_RTL_FILES)) $(FCC_ROOT)/design.json \
+    $(FLOW_DIR)/config.mk $(FLOW_DIR)/fcc_func.sdc
+COMMON_TCL := $(FLOW_DIR)/common.tcl
+
+SYNTH_KEY := $(call chain_hash,$(FCC_SOURCE_ROOT),$(SYNTH_INPUTS))
+FLOORPLAN_KEY := $(call chain_hash,$(SYNTH_KEY),$(COMMON_TCL) $(FLOW_DIR)/floorplan.tcl)
+MACROS_KEY := $(call chain_hash,$(FLOORPLAN_KEY),$(COMMON_TCL) $(FLOW_DIR)/macros.tcl)
+PINS_KEY := $(call chain_hash,$(MACROS_KEY),$(COMMON_TCL) $(FLOW_DIR)/pins.tcl)
+SCAN_REPLACE_KEY := $(call chain_hash,$(PINS_KEY),$(COMMON_TCL) $(FLOW_DIR)/scan_replace.tcl)
+PDN_KEY := $(call chain_hash,$(SCAN_REPLACE_KEY),$(COMMON_TCL) $(FLOW_DIR)/pdn.tcl)
+GLOBAL_PLACE_KEY := $(call chain_hash,$(PDN_KEY),$(COMMON_TCL) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/fcc_func.sdc)
+SCAN_STITCH_KEY := $(call chain_hash,$(GLOBAL_PLACE_KEY),$(COMMON_TCL) $(FLOW_DIR)/scan_stitch.tcl)
+PLACE_KEY := $(call chain_hash,$(SCAN_STITCH_KEY),$(COMMON_TCL) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fcc_func.sdc)
+
+STAMPS := $(BUILD)/stamps
+stamp = $(STAMPS)/$(1).$(2)
+
+.PHONY: synth floorplan place
+
+synth: $(call stamp,synth,$(SYNTH_KEY))
+floorplan: $(call stamp,pdn,$(PDN_KEY))
+place: $(call stamp,place,$(PLACE_KEY))
+
+$(BUILD)/synth.v: $(call stamp,synth,$(SYNTH_KEY))
+	@test -f $@
+$(BUILD)/place.odb $(BUILD)/place.def: $(call stamp,place,$(PLACE_KEY))
+	@test -f $@
+
+# synthesis
+# ORFS writes only below WORK_HOME. Its own targets go by dates, so its work folder
+# is emptied whenever the key changes.
+ORFS_WORK := $(FCC_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/fcc/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+    WORK_HOME=$(ORFS_WORK) FCC_ROOT=$(FCC_ROOT) FCC_SOURCE_ROOT=$(FCC_SOURCE_ROOT) NUM_CORES=$(FCC_THREADS)
+
+$(call stamp,synth,$(SYNTH_KEY)):
+	rm -rf $(ORFS_WORK) $(STAMPS)/synth.*
+	mkdir -p $(BUILD)/logs $(STAMPS)
+	/usr/bin/time -f "synth %e s" -o $(BUILD)/logs/synth.time $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/fcc/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	touch $@
+
+# openroad stages
+# Each stage reads the database of the one before it and saves its own in $(BUILD).
+define openroad_stage
+$(call stamp,$(1),$(2)): $(3)
+	rm -f $(STAMPS)/$(1).*
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	set -o pipefail; /usr/bin/time -f "$(1) %e s" -o $(BUILD)/logs/$(1).time \
+	    $(OPENROAD) -no_init -threads $(FCC_THREADS) -exit $(FLOW_DIR)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+	touch $$@
+endef
+
+$(eval $(call openroad_stage,floorplan,$(FLOORPLAN_KEY),$(call stamp,synth,$(SYNTH_KEY))))
+$(eval $(call openroad_stage,macros,$(MACROS_KEY),$(call stamp,floorplan,$(FLOORPLAN_KEY))))
+$(eval $(call openroad_stage,pins,$(PINS_KEY),$(call stamp,macros,$(MACROS_KEY))))
+$(eval $(call openroad_stage,scan_replace,$(SCAN_REPLACE_KEY),$(call stamp,pins,$(PINS_KEY))))
+$(eval $(call openroad_stage,pdn,$(PDN_KEY),$(call stamp,scan_replace,$(SCAN_REPLACE_KEY))))
+$(eval $(call openroad_stage,global_place,$(GLOBAL_PLACE_KEY),$(call stamp,pdn,$(PDN_KEY))))
+$(eval $(call openroad_stage,scan_stitch,$(SCAN_STITCH_KEY),$(call stamp,global_place,$(GLOBAL_PLACE_KEY))))
+$(eval $(call openroad_stage,place,$(PLACE_KEY),$(call stamp,scan_stitch,$(SCAN_STITCH_KEY))))

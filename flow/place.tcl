@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage scan_stitch
+read_timing_setup
+estimate_parasitics -placement
+
+# repair
+repair_design
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# legal placement
+# The detailed placer takes the accumulator channel's density cap for a hard
+# blockage and fails there, so the cap guides global placement only.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+
+save_stage place
+write_def $build/place.def
+
+# sign-off view
+# From here on scan_en is held low again, as the func mode has it, and every
+# endpoint must be constrained.
+set_case_analysis 0 [get_ports scan_en]
+sta::with_output_to_variable setup_problems {
+    check_setup -verbose
+}
+if {$setup_problems ne ""} {
+    puts $setup_problems
+    error "place: check_setup is not clean"
+}
+
+# timing at the slow corner
+# Ideal clocks, the func SDC's derates and uncertainty, parasitics from placement.
+set report $build/reports/place_timing.rpt
+file mkdir [file dirname $report]
+report_worst_slack -max > $report
+report_tns >> $report
+report_design_area >> $report
+
+proc worst_path {label args} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    if {![llength $paths]} {
+        puts [format "place: %-34s no path" $label]
+        return
+    }
+    set path [lindex $paths 0]
+    puts [format "place: %-34s slack %7.3f ns  %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3 {*}$args >> $::report
+}
+
+set registers [all_registers]
+set macros [lmap inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    sta::find_instance [$inst getName]
+}]
+
+foreach unit {u_density_ingest u_column_accumulator u_field_combiner u_shot_interpolator
+    u_register_file u_deflection_pipe} {
+    set unit_registers [lmap register $registers {
+        if {![string match $unit/* [get_full_name $register]]} continue
+        set register
+    }]
+    worst_path "reg to reg into $unit" -from $registers -to $unit_registers
+}
+worst_path "SRAM read" -from $macros
+worst_path "SRAM address and data" -to $macros
+worst_path "input ports" -from [all_inputs]
+worst_path "output ports" -to [all_outputs]
+worst_path "any path"
+report_wns -digits 3
+report_tns -digits 3
+report_cells place
