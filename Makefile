@@ -32,7 +32,7 @@ early: build/fcc/place.odb
 check-floorplan: build/fcc/place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: test place early check-floorplan
+ci: test check-scripts check-async-pins place early check-floorplan
 
 # own checks
 STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
@@ -60,3 +60,16 @@ check-async-pins: build/fcc/synth.v
 check-scripts:
 	$(PYTHON) scripts/check_async_pins.py tests/cases/async_pins/tied.v
 	! $(PYTHON) scripts/check_async_pins.py tests/cases/async_pins/cleared.v
+	$(MAKE) xcheck
+	! vvp -n build/xcheck/fcc.vvp +bad_input | grep -q "^XCHECK PASS"
+
+# layout picture for the README, generated from a database
+LAYOUT_DB ?= build/fcc/place.odb
+LAYOUT_PNG ?= doc/images/fcc_placed.png
+
+.PHONY: picture
+
+picture:
+	mkdir -p build/picture $(dir $(LAYOUT_PNG))
+	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CSV=build/picture/layout.csv openroad -exit -no_init scripts/layout_dump.tcl
+	$(PYTHON) scripts/layout_picture.py build/picture/layout.csv $(LAYOUT_PNG)

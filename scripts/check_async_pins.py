@@ -26,12 +26,13 @@ def asynchronous_pins(liberty_path):
     return pins
 
 
-def statements(netlist_path):
+def modules(netlist_path):
     with open(netlist_path) as netlist:
         text = netlist.read()
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    return text.split(";")
+    return re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, flags=re.S)
 
 
 def main():
@@ -52,24 +53,27 @@ def main():
         print("FAIL: no cell with a clear or preset pin found in the Liberty file")
         return 1
 
-    tie_nets = set()
     instances = []
-    for statement in statements(arguments.netlist):
-        found = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, flags=re.S)
-        if not found:
-            continue
-        cell, name, body = found.groups()
-        connections = dict(
-            (pin, net.strip())
-            for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)
-        )
-        if cell.startswith("sg13g2_tie"):
-            tie_nets.update(connections.values())
-        instances.append((cell, name, connections))
+    for module in modules(arguments.netlist):
+        tie_nets = set()
+        module_instances = []
+        for statement in module.split(";"):
+            found = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, flags=re.S)
+            if not found:
+                continue
+            cell, name, body = found.groups()
+            connections = dict(
+                (pin, net.strip())
+                for pin, net in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body)
+            )
+            if cell.startswith("sg13g2_tie"):
+                tie_nets.update(connections.values())
+            module_instances.append((cell, name, connections))
+        instances += [(cell, name, connections, tie_nets) for cell, name, connections in module_instances]
 
     flops = 0
     faults = []
-    for cell, name, connections in instances:
+    for cell, name, connections, tie_nets in instances:
         if cell not in async_pins:
             continue
         flops += 1

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 260 ps setup uncertainty. Hold is at the
+fast corner. A dash means the stage that gives the figure was not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 8 8 8 8 8 18
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - `first synthesis <first_synthesis.rst>`_, 9 taps
+     - 26eedcd
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39,182 cells, 1.381 mm2 with macros
+   * - `first synthesis <first_synthesis.rst>`_, 7 taps
+     - 2b67378
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 37,308 cells, 0.564 mm2 of cells
+   * - `first placement <first_placement.rst>`_
+     - 762f725
+     - placement
+     - -0.071
+     - -0.114
+     - -
+     - -
+     - -
+     - 47,448 cells, 0.708 mm2 of cells, 56% overall
+   * - `function sign-off <function_signoff.rst>`_
+     - d91533f
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench, coverage and mutants pass
