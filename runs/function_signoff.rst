@@ -2,21 +2,22 @@ Function sign-off
 =================
 
 ``signoff run signoff/fcc.toml --only lock,design,bench,coverage,mutants``
-on commit 2b67378 (seven taps) passed all five checks. The bench's eleven
+on the content of commit d91533f (seven taps) passed all five checks. The bench's eleven
 runs gave the locked figures::
 
     figures: bench_shots_per_kcycle=937 bench_shot_latency_cycles=9
              bench_density_cycles_per_node=8 bench_deflection_latency_cycles=2
 
-Two mutants survived an earlier draw:
+The run before it, at nine taps and without the read-data test, also passed
+but left two survivors:
 
 - ``u_register_file``: the read-data register's reset term stuck inactive.
   It changed only ``axi_rdata`` while ``axi_rvalid`` was low. The interface
   now states that ``axi_rdata`` and ``axi_rresp`` are zero from a control
   reset until the first read, and the ``ctrl_reset`` run checks it (commit
-  d91533f). The mutant is caught since.
+  d91533f). It was not a survivor in the later run.
 - ``u_column_accumulator``: ``rows_left[8]`` stuck at 0 in
   ``row_minus_one_in``. The sign is negative only for the last flush node,
   where every use of ``row_minus_one_in`` is masked by ``node_final``, so the
-  term is redundant and no input reaches the mutant. It stays a listed
-  survivor; the design was not changed for it.
+  term is redundant and no input reaches the mutant. It survived the later
+  run too and stays a listed survivor; the design was not changed for it.
