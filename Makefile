@@ -24,7 +24,7 @@ check-cases:
 
 # the README's test command
 test: model-test check-cases
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
 
 early: build/fcc/place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/fcc/place.odb --out build/signoff/early
