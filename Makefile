@@ -3,6 +3,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/fcc.toml
 export TMPDIR := /tmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test cases check-cases model-test ci early check-floorplan signoff
 

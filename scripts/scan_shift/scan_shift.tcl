@@ -134,10 +134,12 @@ set longest 0
 foreach entry $chains {
     set longest [expr {max($longest, [llength [lindex $entry 0]])}]
 }
-set table [open $out_dir/chains.vh w]
-puts $table "`define SCAN_CHAINS $scan_chain_count"
-puts $table "`define SCAN_LONGEST $longest"
-puts $table ""
+set sizes [open $out_dir/chain_sizes.vh w]
+puts $sizes "`define SCAN_CHAINS $scan_chain_count"
+puts $sizes "`define SCAN_LONGEST $longest"
+close $sizes
+
+set table [open $out_dir/chain_tasks.vh w]
 puts $table "task load_chains;"
 puts $table "    begin"
 set chain 0
@@ -241,7 +243,7 @@ dict for {name master} $sequential {
         puts $wrappers "    wire cell_$pin;"
     }
     set connections [concat [lmap pin $outputs {format ".%s(cell_%s)" $pin $pin}] [lmap pin $inputs {format ".%s(%s)" $pin $pin}]]
-    puts $wrappers "    $name cell ([join $connections {, }]);"
+    puts $wrappers "    $name wrapped ([join $connections {, }]);"
     foreach pin $outputs {
         puts $wrappers "    assign #1 $pin = cell_$pin;"
     }

@@ -1,4 +1,5 @@
 `timescale 1ns/1ps
+`include "chain_sizes.vh"
 
 module scan_shift_tb;
 
@@ -95,7 +96,7 @@ module scan_shift_tb;
         .scan_out(scan_out)
     );
 
-    `include "chains.vh"
+    `include "chain_tasks.vh"
 
     // A flop at position p (0 next to scan_in) holds the bit that entered p + 1
     // shifts ago.
