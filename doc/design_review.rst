@@ -28,7 +28,7 @@ are kept in the runs records.
        limit, and no taken shot waits. A shot outside [floor, limit] leaves
        uncorrected, sets ``ORDER_ERROR`` and counts in ``ORDER_COUNT``.
      - ``+test=order``
-     - bench run
+     - bench passes (d91533f)
    * - 2
      - If a ring row may be overwritten only after the last taken shot has
        moved past it, a stripe whose first shot is in row 20 stops at row 8.
@@ -37,8 +37,8 @@ are kept in the runs records.
      - high
      - Row *j* may be written once *j* <= floor + 7, and the source keeps the
        floor within six rows of its next shot.
-     - ``+test=order``
-     - bench run
+     - ``+test=edges``, ``+test=order``
+     - bench passes (d91533f)
    * - 3
      - Coarse row *j* completes only at density row 2\ *j* + 4, so rows H-2
        and H-1 are never emitted and their shots wait forever. At a stripe
@@ -48,7 +48,7 @@ are kept in the runs records.
        not added. Only rows 0 to H-1 are emitted, rows H-2 and H-1 by a flush
        after the last density row. Density is zero beyond every edge.
      - ``+test=stripes``
-     - bench run
+     - bench passes (d91533f)
    * - 4
      - With asynchronous assertion, ``ctrl_rst_n`` falling 0.5 ns before the
        core edge that takes a weight write lets the core sample a half-cleared
@@ -59,15 +59,15 @@ are kept in the runs records.
        core-domain flop.
      - ``+test=core_reset``, ``+test=ctrl_reset``, ``+test=both_resets``,
        sign-off timing
-     - bench run, sign-off planned
+     - bench passes (d91533f); sign-off timing not run yet
    * - 5
      - A shot in cell column 127 needs column 128. The 7-bit column plus one
        wraps to 0 and blends in a node 127 pitches away, without a flag.
      - medium
      - In the last column and the last row the missing corners repeat the
        last node.
-     - ``+test=edges``
-     - bench run
+     - ``+test=stripes``
+     - bench passes (d91533f)
    * - 6
      - With a registered ready, each credit is held for the latency plus two
        cycles. A 9-entry output buffer allows only 818 to 900 shots per 1000
@@ -76,15 +76,15 @@ are kept in the runs records.
      - Output buffer of latency plus two, 11 entries. The specification
        derives the credit round trip.
      - ``+test=workload`` (``shots_per_kcycle``), ``+test=backpressure``
-     - bench run
+     - bench passes (d91533f)
    * - 7
      - Only the column pass decimates, so field nodes are one density pitch
        apart in x and two in y. With one pitch register, y = 20 density
        pitches maps to coarse row 20 instead of 10.
      - medium
      - Separate ``X_SHIFT`` and ``Y_SHIFT``.
-     - ``+test=edges``
-     - bench run
+     - ``+test=stripes``
+     - bench passes (d91533f)
    * - 8
      - Twenty row multipliers in parallel (four bases, five coefficients)
        bring the plan to about 40,000 to 45,000 cells against 31,000, because
@@ -94,7 +94,8 @@ are kept in the runs records.
        in four cycles of every node interval. Size still follows the tap
        count, and throughput does not.
      - First synthesis, cell count by unit (runs records)
-     - planned
+     - done: 37,308 cells at seven taps (2b67378), 20% over 31,000 at the
+       planned area
    * - 9
      - Sign-off assumes aligned clock pins. If the core tree (about 4,500
        flops and ten SRAMs) and the control tree (about 800 flops) differ in
@@ -123,7 +124,7 @@ are kept in the runs records.
      - Registered output ``shot_in_row_limit_valid``, low until rows 0 and 1
        are written. A shot taken while it is low is an order error.
      - ``+test=order``
-     - bench run
+     - bench passes (d91533f)
    * - 12
      - When a stripe's last shot lies well before its last row, or a stripe
        has no shots, the floor stays low. The combiner stops at row floor + 8
@@ -132,8 +133,8 @@ are kept in the runs records.
      - Source rule: floor 127 once the last shot is taken, or from the start
        of a stripe without shots, and the next stripe's floor presented
        before its start.
-     - ``+test=order``
-     - bench run
+     - ``+test=edges``
+     - bench passes (d91533f)
    * - 13
      - A new stripe can be started while rows H-2 and H-1 are still being
        emitted (2,048 cycles), which clears the row counters under nodes that
@@ -143,7 +144,7 @@ are kept in the runs records.
        shot is inside. A start while busy is ignored and sets
        ``START_ERROR``.
      - ``+test=stripes``, ``+test=registers``
-     - bench run
+     - bench passes (d91533f)
    * - 14
      - Skew between the two clock pins is neither bounded nor signed off. A
        ``ctrl_clk`` arriving 150 ps late breaks a core-to-control hold check
@@ -153,7 +154,7 @@ are kept in the runs records.
      - A bound of 0.10 ns in the integration notes, added to the setup and
        hold uncertainty between the clocks in both directions.
      - SDC uncertainty between the clocks, sign-off timing
-     - planned
+     - in the SDC since 762f725; sign-off timing not run yet
    * - 15
      - Weight writes change a stripe in progress, because the weights are not
        shadowed. The 256 tiles fill both weight banks.
@@ -161,7 +162,7 @@ are kept in the runs records.
      - Window accesses complete with SLVERR and have no effect while
        ``BUSY`` is high.
      - ``+test=registers``
-     - bench run
+     - bench passes (d91533f)
    * - 16
      - An asynchronous clear, even after a synchronised assertion, changes
        flops that feed the other domain or SRAM pins at a time that no timing
@@ -173,7 +174,7 @@ are kept in the runs records.
        netlist is driven by anything but a constant.
      - ``make check-async-pins`` (``scripts/check_async_pins.py``) on the
        synthesized netlist
-     - planned
+     - passes, 5,182 flip-flops (762f725)
 
 These plan figures were recomputed in the review and hold:
 
