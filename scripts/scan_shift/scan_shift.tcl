@@ -1,7 +1,7 @@
 source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow common.tcl]
 
 set database [expr {[info exists ::env(FCC_CHECK_DB)] ? $::env(FCC_CHECK_DB) : "$build/place.odb"}]
-set out_dir [expr {[info exists ::env(FCC_SCAN_SHIFT_DIR)] ? $::env(FCC_SCAN_SHIFT_DIR) : "build/scan_shift"}]
+set out_dir [expr {[info exists ::env(FCC_SCAN_SHIFT_DIR)] ? $::env(FCC_SCAN_SHIFT_DIR) : "build/checks/scan_shift"}]
 set fault [expr {[info exists ::env(FCC_SCAN_SHIFT_FAULT)] ? $::env(FCC_SCAN_SHIFT_FAULT) : ""}]
 
 proc fail {message} {
@@ -62,6 +62,11 @@ proc next_links {net} {
     return $found
 }
 
+# The database escapes brackets in instance names and the netlist does not.
+proc plain_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
 proc is_scan_flop {inst} {
     return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
@@ -93,7 +98,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set links [next_links [$scan_in getNet]]
     while {1} {
         if {[llength $links] != 1} {
-            set after [expr {[llength $members] ? "flop [[lindex $members end 0] getName]" : "scan_in\[$chain\]"}]
+            set after [expr {[llength $members] ? "flop [plain_name [lindex $members end 0]]" : "scan_in\[$chain\]"}]
             fail "chain $chain has [llength $links] successors after $after ([llength $members] flops) in $database"
         }
         lassign [lindex $links 0] kind object inverted
@@ -121,9 +126,8 @@ if {$on_chains != $scan_flops} {
 file mkdir $out_dir
 
 # chain table for the testbench
-# The database escapes brackets in instance names and the netlist does not.
-proc verilog_name {name} {
-    set name [string map {\\ ""} $name]
+proc verilog_name {inst} {
+    set name [plain_name $inst]
     if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name]} {
         return $name
     }
@@ -160,7 +164,7 @@ foreach entry $chains {
     set position 0
     foreach member [lindex $entry 0] {
         lassign $member inst parity
-        puts $table "        check_flop($chain, $position, $parity, shifts, dut.[verilog_name [$inst getName]].Q);"
+        puts $table "        check_flop($chain, $position, $parity, shifts, dut.[verilog_name $inst].Q);"
         incr position
     }
     incr chain
@@ -170,9 +174,10 @@ puts $table "endtask"
 close $table
 
 # bad inputs
-# For the check's own test only: "cut" leaves one SCD pin of chain 3 open, and
-# "swap" exchanges two neighbouring flops of chain 5. The database file is not
-# changed, and the chain table above still describes the intact database.
+# For the check's own test only: "cut" leaves one SCD pin of chain 3 open, "skip"
+# takes one flop of chain 1 out of its chain, and "swap" exchanges two neighbouring
+# flops of chain 5. The database file is not changed, and the chain table above
+# still describes the intact database.
 proc scd_net {member} {
     return [[[lindex $member 0] findITerm SCD] getNet]
 }
@@ -189,7 +194,14 @@ switch $fault {
         set members [lindex $chains 3 0]
         set victim [lindex $members [expr {[llength $members] / 2}] 0]
         [$victim findITerm SCD] disconnect
-        puts "scan_shift: bad input, SCD of [$victim getName] (chain 3) left open"
+        puts "scan_shift: bad input, SCD of [plain_name $victim] (chain 3) left open"
+    }
+    skip {
+        set members [lindex $chains 1 0]
+        set position [expr {[llength $members] / 2}]
+        lassign [lrange $members $position [expr {$position + 1}]] skipped next
+        reconnect $next [scd_net $skipped]
+        puts "scan_shift: bad input, [plain_name [lindex $skipped 0]] (chain 1) left out of its chain"
     }
     swap {
         set members [lindex $chains 5 0]
@@ -201,7 +213,7 @@ switch $fault {
         reconnect $second $first_net
         reconnect $first $third_net
         reconnect $third $second_net
-        puts "scan_shift: bad input, [[lindex $first 0] getName] and [[lindex $second 0] getName] (chain 5) swapped"
+        puts "scan_shift: bad input, [plain_name [lindex $first 0]] and [plain_name [lindex $second 0]] (chain 5) swapped"
     }
     default {
         fail "unknown fault '$fault'"
@@ -212,11 +224,20 @@ switch $fault {
 # Icarus runs the kit's cells with zero delay, so a flop behind a deeper branch of
 # the clock tree would see its neighbour's new Q in the same time step. Every flop
 # and latch therefore sits in a wrapper that delays its outputs by 1 ns.
-write_verilog $out_dir/netlist_raw.v
-set sequential {}
+set masters [dict create]
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set sequential {}
+set physical {}
+dict for {name master} $masters {
+    set signals [lmap mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set mterm
+    }]
+    if {![llength $signals]} {
+        lappend physical $name
+    }
     if {[string match sg13g2_*df* $name] || [string match sg13g2_dl\[hl\]* $name]} {
         dict set sequential $name $master
     }
@@ -245,11 +266,14 @@ dict for {name master} $sequential {
     set connections [concat [lmap pin $outputs {format ".%s(cell_%s)" $pin $pin}] [lmap pin $inputs {format ".%s(%s)" $pin $pin}]]
     puts $wrappers "    $name wrapped ([join $connections {, }]);"
     foreach pin $outputs {
-        puts $wrappers "    assign #1 $pin = cell_$pin;"
+        puts $wrappers "    buf #1 ($pin, cell_$pin);"
     }
     puts $wrappers "endmodule"
 }
 close $wrappers
+
+# Fill and decap cells have no signal pins and stay out of the netlist.
+write_verilog -remove_cells [lsort -unique $physical] $out_dir/netlist_raw.v
 
 set raw [open $out_dir/netlist_raw.v]
 set text [read $raw]

@@ -24,6 +24,8 @@ module scan_shift_tb;
     integer flop_errors [0:`SCAN_CHAINS-1];
     integer chain;
     integer shift;
+    integer seed_chain;
+    integer bit_index;
     integer delay;
     integer found;
     integer broken;
@@ -123,12 +125,12 @@ module scan_shift_tb;
     // pattern
     initial begin
         load_chains;
-        for (chain = 0; chain < `SCAN_CHAINS; chain = chain + 1) begin
-            lfsr[chain] = 31'h2545f491 ^ (31'h0b1c5e37 * (chain + 1));
-            flop_errors[chain] = 0;
-            for (shift = 0; shift < SHIFTS; shift = shift + 1) begin
-                pattern[chain][shift] = lfsr[chain][30];
-                lfsr[chain] = {lfsr[chain][29:0], lfsr[chain][30] ^ lfsr[chain][27]};
+        for (seed_chain = 0; seed_chain < `SCAN_CHAINS; seed_chain = seed_chain + 1) begin
+            lfsr[seed_chain] = 31'h2545f491 ^ (31'h0b1c5e37 * (seed_chain + 1));
+            flop_errors[seed_chain] = 0;
+            for (bit_index = 0; bit_index < SHIFTS; bit_index = bit_index + 1) begin
+                pattern[seed_chain][bit_index] = lfsr[seed_chain][30];
+                lfsr[seed_chain] = {lfsr[seed_chain][29:0], lfsr[seed_chain][30] ^ lfsr[seed_chain][27]};
             end
         end
     end

@@ -1,0 +1,71 @@
+CHECK_THREADS ?= 4
+CHECK_DIR ?= build/checks
+KIT_LIBRARIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: scan-shift scan-shift-bad clock-skew clock-skew-bad
+
+# scan shift
+SCAN_SHIFT_DB ?= build/fcc/place.odb
+SCAN_SHIFT_DIR ?= $(CHECK_DIR)/scan_shift
+SCAN_SHIFT_MODELS = $(KIT_LIBRARIES)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_LIBRARIES)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_LIBRARIES)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_LIBRARIES)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_LIBRARIES)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(KIT_LIBRARIES)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(1): output folder, $(2): bad input to make from the database, or empty
+define scan_shift_run
+	rm -rf $(1)
+	FCC_CHECK_DB=$(SCAN_SHIFT_DB) FCC_SCAN_SHIFT_DIR=$(1) FCC_SCAN_SHIFT_FAULT=$(2) FCC_THREADS=$(CHECK_THREADS) \
+	    timeout 600 openroad -no_init -exit scripts/scan_shift/scan_shift.tcl
+	iverilog -g2005 -DFUNCTIONAL -s scan_shift_tb -I $(1) -o $(1)/scan_shift.vvp \
+	    scripts/scan_shift/scan_shift_tb.v $(1)/wrappers.v $(1)/netlist.v $(SCAN_SHIFT_MODELS) \
+	    2>&1 | grep -v "sorry: ifnone with an edge-sensitive path" ; test -f $(1)/scan_shift.vvp
+	timeout 600 vvp -n $(1)/scan_shift.vvp | tee $(1)/scan_shift.log
+endef
+
+scan-shift:
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR),)
+	grep -q "^SCAN_SHIFT PASS" $(SCAN_SHIFT_DIR)/scan_shift.log
+
+# A netlist with one open SCD pin must break chain 3, one with a flop left out
+# must shorten chain 1 by one shift, and one with two flops swapped must put wrong
+# bits into two flops of chain 5.
+scan-shift-bad:
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)_cut,cut)
+	grep -q "^scan_shift: chain 3 does not return the pattern" $(SCAN_SHIFT_DIR)_cut/scan_shift.log
+	grep -q "^SCAN_SHIFT FAIL: 1 of 8" $(SCAN_SHIFT_DIR)_cut/scan_shift.log
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)_skip,skip)
+	grep -q "^scan_shift: chain 1 returns the pattern after [0-9]* shifts, but has" $(SCAN_SHIFT_DIR)_skip/scan_shift.log
+	grep -q "^SCAN_SHIFT FAIL: 1 of 8" $(SCAN_SHIFT_DIR)_skip/scan_shift.log
+	$(call scan_shift_run,$(SCAN_SHIFT_DIR)_swap,swap)
+	grep -q "^scan_shift: chain 5 returns the pattern after .* flop samples are wrong" $(SCAN_SHIFT_DIR)_swap/scan_shift.log
+	grep -q "^SCAN_SHIFT FAIL: 1 of 8" $(SCAN_SHIFT_DIR)_swap/scan_shift.log
+
+# clock skew
+# One openroad session per corner, so that no corner's latency leaks into another.
+CLOCK_SKEW_DB ?= build/fcc/cts.odb
+CLOCK_SKEW_DIR ?= $(CHECK_DIR)/clock_skew
+CLOCK_SKEW_CORNERS := slow typ fast
+
+# $(1): database, $(2): output folder, $(3): bad input to make from the database, or empty
+define clock_skew_run
+	( mkdir -p $(2); status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
+	    FCC_CHECK_DB=$(1) FCC_SKEW_CORNER=$$corner FCC_SKEW_DIR=$(2) FCC_SKEW_FAULT=$(3) \
+	    FCC_THREADS=$(CHECK_THREADS) timeout 900 openroad -no_init -exit scripts/clock_skew.tcl \
+	    > $(2)/clock_skew_$$corner.log 2>&1 || status=1; \
+	    grep "^clock_skew" $(2)/clock_skew_$$corner.log; \
+	done; exit $$status )
+endef
+
+clock-skew:
+	$(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR),)
+
+# A placed database has no tree and must fail. Two delay cells at the head of one
+# control leaf must fail on the spread of the AXI registers.
+clock-skew-bad:
+	! $(call clock_skew_run,build/fcc/place.odb,$(CLOCK_SKEW_DIR)_no_tree,)
+	grep -q "FAIL: core_clk has no clock tree" $(CLOCK_SKEW_DIR)_no_tree/clock_skew_slow.log
+	! $(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR)_delayed_leaf,delay_leaf)
+	grep -q "FAIL: axi_\* register .* from the ctrl_clk mean" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
