@@ -11,6 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 all: test
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 # reference model and generated cases
 model-test:
@@ -34,7 +35,7 @@ early: build/fcc/place.odb
 check-floorplan: build/fcc/place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: test check-scripts check-async-pins place early check-floorplan
+ci: test check-scripts check-async-pins place early check-floorplan scan-shift
 
 # own checks
 STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell

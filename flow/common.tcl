@@ -102,15 +102,16 @@ proc save_stage {name} {
 # Cells of each unit by kind, printed and written to a report.
 proc report_cells {stage} {
     set kinds {flops clock_gates buffers inverters ties logic}
-    set table [dict create]
+    set counts [dict create]
+    set areas [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
         set name [$master getName]
-        set unit [lindex [split [$inst getName] /] 0]
-        if {[llength [split [$inst getName] /]] == 1} {
-            set unit top
-        }
+        # Tree buffers carry escaped hierarchy in flat names, so a unit is only
+        # a name part before an unescaped slash.
+        set parts [split [regsub -all {\\/} [$inst getName] {_}] /]
+        set unit [expr {[llength $parts] == 1 ? "top" : [lindex $parts 0]}]
         switch -glob $name {
             sg13g2_*df* {set kind flops}
             sg13g2_*gcp* {set kind clock_gates}
@@ -119,22 +120,22 @@ proc report_cells {stage} {
             sg13g2_tie* {set kind ties}
             default {set kind logic}
         }
-        dict incr table "$unit $kind"
-        dict incr table "total $kind"
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-        dict set table "$unit area" [expr {[dict exists $table "$unit area"] ? [dict get $table "$unit area"] + $area : $area}]
-        dict set table "total area" [expr {[dict exists $table "total area"] ? [dict get $table "total area"] + $area : $area}]
+        foreach key [list $unit total] {
+            dict incr counts [list $key $kind]
+            dict set areas $key [expr {[dict exists $areas $key] ? [dict get $areas $key] + $area : $area}]
+        }
     }
-    set units [lsort -unique [lmap key [dict keys $table] {lindex $key 0}]]
-    set units [concat [lsearch -all -inline -not $units total] total]
+    set units [lsort [dict keys $areas]]
+    set units [concat [lsearch -all -inline -not -exact $units total] total]
     set file [open $::build/reports/${stage}_cells.rpt w]
     set header [format "%-24s %7s %7s %7s %7s %7s %7s %7s %10s" unit {*}$kinds cells area_um2]
     puts $file $header
     puts "$stage: $header"
     foreach unit $units {
-        set counts [lmap kind $kinds {expr {[dict exists $table "$unit $kind"] ? [dict get $table "$unit $kind"] : 0}}]
-        set line [format "%-24s %7d %7d %7d %7d %7d %7d %7d %10.0f" $unit {*}$counts \
-            [tcl::mathop::+ {*}$counts] [dict get $table "$unit area"]]
+        set line_counts [lmap kind $kinds {expr {[dict exists $counts [list $unit $kind]] ? [dict get $counts [list $unit $kind]] : 0}}]
+        set line [format "%-24s %7d %7d %7d %7d %7d %7d %7d %10.0f" $unit {*}$line_counts \
+            [tcl::mathop::+ {*}$line_counts] [dict get $areas $unit]]
         puts $file $line
         puts "$stage: $line"
     }

@@ -31,15 +31,24 @@ PDN_KEY := $(call chain_hash,$(SCAN_REPLACE_KEY),$(COMMON_TCL) $(FLOW_DIR)/pdn.t
 GLOBAL_PLACE_KEY := $(call chain_hash,$(PDN_KEY),$(COMMON_TCL) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/fcc_func.sdc)
 SCAN_STITCH_KEY := $(call chain_hash,$(GLOBAL_PLACE_KEY),$(COMMON_TCL) $(FLOW_DIR)/scan_stitch.tcl)
 PLACE_KEY := $(call chain_hash,$(SCAN_STITCH_KEY),$(COMMON_TCL) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/fcc_func.sdc)
+CORNERS_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/fcc_func.sdc
+CTS_KEY := $(call chain_hash,$(PLACE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/cts.tcl)
+GLOBAL_ROUTE_KEY := $(call chain_hash,$(CTS_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/global_route.tcl)
+DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/detail_route.tcl)
+FINISH_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/finish.tcl)
 
 STAMPS := $(BUILD)/stamps
 stamp = $(STAMPS)/$(1).$(2)
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts global_route detail_route finish
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,pdn,$(PDN_KEY))
 place: $(call stamp,place,$(PLACE_KEY))
+cts: $(call stamp,cts,$(CTS_KEY))
+global_route: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY))
+detail_route: $(call stamp,detail_route,$(DETAIL_ROUTE_KEY))
+finish: $(call stamp,finish,$(FINISH_KEY))
 
 $(BUILD)/synth.v: $(call stamp,synth,$(SYNTH_KEY))
 	@test -f $@
@@ -81,3 +90,50 @@ $(eval $(call openroad_stage,pdn,$(PDN_KEY),$(call stamp,scan_replace,$(SCAN_REP
 $(eval $(call openroad_stage,global_place,$(GLOBAL_PLACE_KEY),$(call stamp,pdn,$(PDN_KEY))))
 $(eval $(call openroad_stage,scan_stitch,$(SCAN_STITCH_KEY),$(call stamp,global_place,$(GLOBAL_PLACE_KEY))))
 $(eval $(call openroad_stage,place,$(PLACE_KEY),$(call stamp,scan_stitch,$(SCAN_STITCH_KEY))))
+$(eval $(call openroad_stage,cts,$(CTS_KEY),$(call stamp,place,$(PLACE_KEY))))
+$(eval $(call openroad_stage,global_route,$(GLOBAL_ROUTE_KEY),$(call stamp,cts,$(CTS_KEY))))
+$(eval $(call openroad_stage,detail_route,$(DETAIL_ROUTE_KEY),$(call stamp,global_route,$(GLOBAL_ROUTE_KEY))))
+$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,detail_route,$(DETAIL_ROUTE_KEY))))
+
+# stream
+# KLayout reads the routed DEF with the kit's cell and SRAM layouts. The layer
+# technology is written with absolute LEF paths, because relative ones count from
+# the DEF's folder and a miss loses the vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+# The SRAM layouts leave their bit cell subcells empty.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: gds
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(call stamp,finish,$(FINISH_KEY))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FCC_BUILD) \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	set -o pipefail; klayout -zz -rd design_name=fcc -rd in_def=$(FCC_BUILD)/final.def \
+	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FCC_BUILD)/final.gds \
+	    -rd tech_file=$(FCC_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+	! grep -q "WARN.*\(via\|VIA\)\|ERROR" $(BUILD)/logs/gds.log
+
+# hand-off views
+# One openroad session for each view, so that each timing model sees one corner.
+VIEWS := $(BUILD)/views
+
+.PHONY: views
+
+views: $(call stamp,finish,$(FINISH_KEY))
+	mkdir -p $(VIEWS)
+	set -o pipefail; for view in abstract slow typ fast; do \
+	    FCC_VIEW=$$view $(OPENROAD) -no_init -threads $(FCC_THREADS) -exit $(FLOW_DIR)/views.tcl 2>&1 \
+	        | tee $(BUILD)/logs/views_$$view.log || exit 1; \
+	done
+	cp $(BUILD)/final.v $(VIEWS)/fcc.v
+	cp $(FLOW_DIR)/fcc_func.sdc $(FLOW_DIR)/fcc_shift.sdc $(VIEWS)/
+	for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(VIEWS)/fcc_$$corner.spef; done

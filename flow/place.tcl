@@ -1,6 +1,81 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_stitch
+set block [ord::get_db_block]
+
+# shared ties
+# The floorplan gave every constant pin its own tie cell. With the loads placed,
+# the pins of one constant in each square of tie_bin microns share tie cells, at
+# most tie_fanout pins on each, and every kept tie moves to the middle of its pins.
+set tie_fanout 8
+set tie_bin 40.0
+foreach {master port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set ties {}
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        lappend ties $inst
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend bins [list [expr {$x / [dbu $tie_bin]}] [expr {$y / [dbu $tie_bin]}]] [list $x $y $iterm $inst]
+        }
+    }
+
+    set kept 0
+    set used [dict create]
+    dict for {bin loads} $bins {
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $tie_fanout - 1) / $tie_fanout}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set first [expr {[llength $loads] * $group / $groups}]
+            set last [expr {[llength $loads] * ($group + 1) / $groups - 1}]
+            set members [lrange $loads $first $last]
+            set tie ""
+            foreach member $members {
+                if {![dict exists $used [lindex $member 3]]} {
+                    set tie [lindex $member 3]
+                    break
+                }
+            }
+            if {$tie eq ""} {
+                error "place: no free $master for the pins near [lindex $members 0 2]"
+            }
+            dict set used $tie 1
+            set tie_net [[$tie findITerm $port] getNet]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign $member x y iterm
+                incr sum_x $x
+                incr sum_y $y
+                if {[$iterm getNet] ne $tie_net} {
+                    $iterm disconnect
+                    $iterm connect $tie_net
+                }
+            }
+            $tie setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $tie setPlacementStatus PLACED
+            incr kept
+        }
+    }
+
+    set removed 0
+    foreach tie $ties {
+        set net [[$tie findITerm $port] getNet]
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "place: $master, [llength $ties] ties before, $kept after, $removed removed"
+}
+
 read_timing_setup
 estimate_parasitics -placement
 
