@@ -3,10 +3,13 @@ design = "design.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 patience = 4
 
+[vars]
+layout = "build/fcc"
+
 [files]
-synth = "build/fcc/synth.v"
-odb = "build/fcc/final.odb"
-gds = "build/fcc/final.gds"
+synth = "$layout/synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
