@@ -35,12 +35,13 @@ CORNERS_TCL := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/fcc_func.sdc
 CTS_KEY := $(call chain_hash,$(PLACE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/cts.tcl)
 GLOBAL_ROUTE_KEY := $(call chain_hash,$(CTS_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/detail_route.tcl)
-FINISH_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/finish.tcl)
+ROUTE_REPAIR_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/route_repair.tcl)
+FINISH_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
 
 STAMPS := $(BUILD)/stamps
 stamp = $(STAMPS)/$(1).$(2)
 
-.PHONY: synth floorplan place cts global_route detail_route finish
+.PHONY: synth floorplan place cts global_route detail_route route_repair finish
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,pdn,$(PDN_KEY))
@@ -48,6 +49,7 @@ place: $(call stamp,place,$(PLACE_KEY))
 cts: $(call stamp,cts,$(CTS_KEY))
 global_route: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY))
 detail_route: $(call stamp,detail_route,$(DETAIL_ROUTE_KEY))
+route_repair: $(call stamp,route_repair,$(ROUTE_REPAIR_KEY))
 finish: $(call stamp,finish,$(FINISH_KEY))
 
 $(BUILD)/synth.v: $(call stamp,synth,$(SYNTH_KEY))
@@ -93,12 +95,13 @@ $(eval $(call openroad_stage,place,$(PLACE_KEY),$(call stamp,scan_stitch,$(SCAN_
 $(eval $(call openroad_stage,cts,$(CTS_KEY),$(call stamp,place,$(PLACE_KEY))))
 $(eval $(call openroad_stage,global_route,$(GLOBAL_ROUTE_KEY),$(call stamp,cts,$(CTS_KEY))))
 $(eval $(call openroad_stage,detail_route,$(DETAIL_ROUTE_KEY),$(call stamp,global_route,$(GLOBAL_ROUTE_KEY))))
-$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,detail_route,$(DETAIL_ROUTE_KEY))))
+$(eval $(call openroad_stage,route_repair,$(ROUTE_REPAIR_KEY),$(call stamp,detail_route,$(DETAIL_ROUTE_KEY))))
+$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,route_repair,$(ROUTE_REPAIR_KEY))))
 
 # stream
-# KLayout reads the routed DEF with the kit's cell and SRAM layouts. The layer
-# technology is written with absolute LEF paths, because relative ones count from
-# the DEF's folder and a miss loses the vias with only a warning.
+# KLayout reads the routed DEF with the kit's cell and SRAM layouts. Its layer
+# technology names the LEFs relative to the DEF's own folder, which is where
+# KLayout looks, because a miss loses the vias with only a warning.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -114,7 +117,7 @@ gds: $(BUILD)/final.gds
 
 $(BUILD)/final.gds: $(call stamp,finish,$(FINISH_KEY))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(FCC_BUILD) \
+	    --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(dir $(FCC_BUILD)/final.def) \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map
 	set -o pipefail; klayout -zz -rd design_name=fcc -rd in_def=$(FCC_BUILD)/final.def \
 	    -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FCC_BUILD)/final.gds \

@@ -59,3 +59,13 @@ input_ns = [0.0, 2.175]
 output_ns = [0.0, 2.175]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "byte strobes are ignored and every write writes the whole register, as the interface specification states"
