@@ -185,7 +185,7 @@ module fcc_column_accumulator (
     // Each multiplier serves two banks, one product per cycle: the outer
     // terms while the loop starts and in phase 0, the inner terms in phases
     // 1 and 2, and the centre terms of an even row in phases 3 and 4. The
-    // coefficient and the bank choice are registered a cycle ahead, so the
+    // coefficient and the value are registered a cycle ahead, so the
     // multiplier has the whole cycle.
     wire next_outer = take_node | starting;
     wire next_inner = !take_node & !starting & active & !phase[2] & !phase[1];
@@ -200,11 +200,7 @@ module fcc_column_accumulator (
     wire select_h3 = !next_final & next_odd & next_outer;
     wire select_h4 = !next_final & !next_odd & next_outer;
 
-    reg multiply_second;
-
-    always @(posedge clk) begin
-        multiply_second <= next_second;
-    end
+    wire [79:0] next_node_values = take_node ? row_node_values : node_values;
 
     wire load_first_outer = starting | (active & (phase == 3'd3) & !node_odd);
     wire load_first_inner = active & (phase == 3'd1);
@@ -222,12 +218,13 @@ module fcc_column_accumulator (
             wire [11:0] next_coefficient = ({12{select_h0}} & coefficients[0 +: 12]) | ({12{select_h1}} & coefficients[12 +: 12]) | ({12{select_h2}} & coefficients[24 +: 12]) | ({12{select_h3}} & coefficients[36 +: 12]) | ({12{select_h4}} & coefficients[48 +: 12]);
 
             reg  [11:0] coefficient;
+            reg  [19:0] value;
 
             always @(posedge clk) begin
                 coefficient <= next_coefficient;
+                value <= next_second ? next_node_values[40*pair+20 +: 20] : next_node_values[40*pair +: 20];
             end
 
-            wire [19:0] value = multiply_second ? node_values[40*pair+20 +: 20] : node_values[40*pair +: 20];
             wire [31:0] product = value * coefficient;
 
             assign pair_terms[24*pair +: 24] = product[31:8];

@@ -32,7 +32,7 @@ module fcc_field_combiner (
 );
 
     // step[k] is high in the k-th cycle after a node was taken
-    reg  [9:0]          step;
+    reg  [10:0]         step;
     reg                 ready;
     reg  [95:0]         sums;
     reg  [6:0]          input_row;
@@ -41,6 +41,12 @@ module fcc_field_combiner (
     reg                 weights_bank;
     reg  [6:0]          middle_row;
     reg  [6:0]          middle_column;
+    reg  [6:0]          late_row;
+    reg  [6:0]          late_column;
+    reg  [9:0]          operand_weight_even;
+    reg  [9:0]          operand_weight_odd;
+    reg  [23:0]         operand_sum_even;
+    reg  [23:0]         operand_sum_odd;
     reg  signed [33:0]  product_even;
     reg  signed [33:0]  product_odd;
     reg  signed [35:0]  accumulator;
@@ -63,7 +69,7 @@ module fcc_field_combiner (
     wire                handshake;
     wire                freeze;
     wire                load_output;
-    wire [9:0]          step_next;
+    wire [10:0]         step_next;
     wire                window_start;
     wire [7:0]          weight_address;
     wire [63:0]         weight_write_data;
@@ -99,13 +105,13 @@ module fcc_field_combiner (
 
     // A finished node whose offer is still pending holds every step, so the node behind it
     // waits in step 0 or 1 and no accumulator or stage register is touched meanwhile.
-    assign freeze = step[9] & output_present & ~handshake;
-    assign load_output = step[9] & ~freeze;
-    assign step_next = freeze ? {step[9:1], step[0] | take} : {step[8:0], take};
+    assign freeze = step[10] & output_present & ~handshake;
+    assign load_output = step[10] & ~freeze;
+    assign step_next = freeze ? {step[10:1], step[0] | take} : {step[9:0], take};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            step <= 10'd0;
+            step <= 11'd0;
             ready <= 1'b0;
         end else begin
             step <= step_next;
@@ -167,7 +173,7 @@ module fcc_field_combiner (
         middle_column <= input_column;
     end
 
-    // two products per cycle in steps 2 to 7
+    // operands selected in steps 2 to 7, two products per cycle in steps 3 to 8
     assign second_pair = step[3] | step[5] | step[7];
     assign sum_even = second_pair ? sums[71:48] : sums[23:0];
     assign sum_odd = second_pair ? sums[95:72] : sums[47:24];
@@ -181,8 +187,17 @@ module fcc_field_combiner (
         end
     end
 
-    assign multiply_even = $signed(weight_even) * $signed({1'b0, sum_even});
-    assign multiply_odd = $signed(weight_odd) * $signed({1'b0, sum_odd});
+    // The operand select is registered ahead of the multipliers because the step decode
+    // fans out to 68 select inputs, which left no room for the multiply after placement.
+    always @(posedge clk) begin
+        operand_weight_even <= weight_even;
+        operand_weight_odd <= weight_odd;
+        operand_sum_even <= sum_even;
+        operand_sum_odd <= sum_odd;
+    end
+
+    assign multiply_even = $signed(operand_weight_even) * $signed({1'b0, operand_sum_even});
+    assign multiply_odd = $signed(operand_weight_odd) * $signed({1'b0, operand_sum_odd});
 
     always @(posedge clk) begin
         product_even <= multiply_even;
@@ -190,8 +205,8 @@ module fcc_field_combiner (
     end
 
     // weighted sums, one quantity every two cycles
-    assign accumulate_first = step[3] | step[5] | step[7];
-    assign accumulate_enable = |step[8:3];
+    assign accumulate_first = step[4] | step[6] | step[8];
+    assign accumulate_enable = |step[9:4];
     assign accumulator_base = accumulate_first ? 36'sd0 : accumulator;
 
     fcc_clock_gate u_accumulator_gate (
@@ -213,7 +228,7 @@ module fcc_field_combiner (
     // dose in stage_high, x in stage_low
     fcc_clock_gate u_stage_gate (
         .clk(clk),
-        .enable(step[5] | step[7]),
+        .enable(step[6] | step[8]),
         .test_enable(scan_en),
         .gated_clk(stage_clock)
     );
@@ -221,6 +236,8 @@ module fcc_field_combiner (
     always @(posedge stage_clock) begin
         stage_low <= saturated;
         stage_high <= stage_low;
+        late_row <= middle_row;
+        late_column <= middle_column;
     end
 
     // field write offer
@@ -233,14 +250,14 @@ module fcc_field_combiner (
 
     // adding 32768 to the limited dose term flips its sign bit
     always @(posedge output_clock) begin
-        output_row <= middle_row;
-        output_column <= middle_column;
+        output_row <= late_row;
+        output_column <= late_column;
         output_data <= {saturated, stage_low, ~stage_high[15], stage_high[14:0]};
     end
 
     // The ring check uses the floor of the previous cycle, which is never higher than the
     // current one within a stripe, so the offer can only be late, never early.
-    assign next_output_row = load_output ? middle_row : output_row;
+    assign next_output_row = load_output ? late_row : output_row;
     assign ring_limit = {1'b0, row_floor} + 8'd7;
     assign last_node = ({1'b0, output_row} + 8'd1 == stripe_height) & (&output_column);
 

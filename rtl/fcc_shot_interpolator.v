@@ -447,7 +447,6 @@ module fcc_shot_interpolator (
     wire queue_write = stage_valid[8] & ~(output_free & queue_empty);
     wire [3:0] queue_read_next = (queue_read_pointer == 4'd9) ? 4'd0 : queue_read_pointer + 4'd1;
     wire [3:0] queue_write_next = (queue_write_pointer == 4'd9) ? 4'd0 : queue_write_pointer + 4'd1;
-    wire output_clock;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -467,6 +466,8 @@ module fcc_shot_interpolator (
         end
     end
 
+    // Every result is also written into the entry at the write pointer, which is free
+    // whenever a result arrives, so the entry gates never wait for shot_out_ready.
     genvar entry;
     generate
         for (entry = 0; entry < 10; entry = entry + 1) begin : queue_entry
@@ -475,7 +476,7 @@ module fcc_shot_interpolator (
 
             fcc_clock_gate u_entry_gate (
                 .clk(clk),
-                .enable(queue_write & (queue_write_pointer == entry)),
+                .enable(stage_valid[8] & (queue_write_pointer == entry)),
                 .test_enable(scan_en),
                 .gated_clk(entry_clock)
             );
@@ -503,15 +504,12 @@ module fcc_shot_interpolator (
         endcase
     end
 
-    fcc_clock_gate u_output_gate (
-        .clk(clk),
-        .enable(output_load),
-        .test_enable(scan_en),
-        .gated_clk(output_clock)
-    );
-
-    always @(posedge output_clock) begin
-        output_data <= queue_empty ? result : queue_head;
+    // The output register loads through its D input, because its load follows
+    // shot_out_ready, which arrives too late for a clock-gate enable.
+    always @(posedge clk) begin
+        if (output_load) begin
+            output_data <= queue_empty ? result : queue_head;
+        end
     end
 
 endmodule
