@@ -10,8 +10,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the base revision to
-``build/fcc/views/``. The target and the file names below are planned and
-are not yet produced by the flow.
+``build/fcc/views/``, after ``make gds`` has written ``build/fcc/final.gds``.
+The views written so far come from a layout that misses setup, so they are
+not for use at the chip level yet.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ are not yet produced by the flow.
 
    * - File
      - Contents
-   * - ``fcc.gds``
+   * - ``final.gds`` (in ``build/fcc/``)
      - Layout
    * - ``fcc.lef``
      - Abstract with pins, obstructions and the TopMetal1 supply pins
@@ -32,8 +33,8 @@ are not yet produced by the flow.
        -55 C as characterised in the kit)
    * - ``fcc.v``
      - Gate-level netlist
-   * - ``fcc.spef``
-     - Extracted parasitics
+   * - ``fcc_slow.spef``, ``fcc_typ.spef``, ``fcc_fast.spef``
+     - Extracted parasitics per corner
    * - ``fcc_func.sdc``
      - Constraints of the functional mode
    * - ``fcc_shift.sdc``

@@ -54,3 +54,39 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - bench, coverage and mutants pass
+   * - `clock tree <clock_tree_and_global_route.rst>`_
+     - fc39109
+     - clock tree
+     - -0.439
+     - -2.8
+     - +0.036
+     - -
+     - -
+     - 59% overall
+   * - `global route <clock_tree_and_global_route.rst>`_
+     - fc39109
+     - global route
+     - -1.392
+     - -105.7
+     - -0.069
+     - 0
+     - -
+     - 
+   * - `detailed route and repair <clock_tree_and_global_route.rst>`_
+     - fc39109
+     - GDS
+     - -1.569
+     - -12.6
+     - +0.029
+     - 0
+     - 0 router
+     - 44,996 cells, 0.768 mm2 of cells, 1.557 mm2 design
+   * - `RTL changes for timing <rtl_timing_fixes.rst>`_
+     - a901e35
+     - placement
+     - +0.269
+     - 0
+     - -
+     - -
+     - -
+     - 37,423 cells at synthesis
