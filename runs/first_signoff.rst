@@ -1,0 +1,61 @@
+First sign-off run
+==================
+
+``signoff run signoff/fcc.toml -D layout=build/snap_route`` judged a copy of
+the first routed database, taken after detailed routing and before the
+route-repair and antenna stages (flow of commit fc39109, RTL of commit
+762f725), with four threads. The RTL in the work tree changed to commit
+a901e35 while the run went on, so its ``rtl`` and ``mutants`` results do not
+describe the routed netlist. Results, in the order the tool printed them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Check
+     - Result
+     - Figure or first failure
+   * - lock, design, size, crossings, placement, equiv, parasitics,
+       corners, bench, grid, exceptions, constrained, coverage, sdc, power,
+       gatesim, routing, macros, ir
+     - pass
+     - IR drop 0.15% (VDD) and 0.11% (VSS), fed over every TopMetal1 pin
+       shape, not at the chip's TopMetal2 crossings
+   * - structure
+     - fail
+     - ``axi_bresp[0]`` and ``axi_rresp[0]`` constant, ``axi_wstrb`` unread.
+       Both follow from the specification and are now listed under
+       ``[[allow]]`` with their reasons (commit b82d4be).
+   * - antenna
+     - fail
+     - one net, ``coarse_sums[73]`` on Metal2, ratio 200.44 of 200. The
+       later antenna stage of the flow leaves none.
+   * - electrical
+     - fail
+     - 87 pins over their slew limit at slow (worst 4.64 ns of 2.51 at
+       ``u_shot_interpolator/stage3_corner00[37]``), 21 over capacitance
+       (the deflection pipe's second-stage flops drive up to 379 fF of 300
+       towards the east pins)
+   * - slack
+     - fail
+     - setup -2.123 ns at slow, func (``u_field_combiner/weights[105]`` to
+       ``product_even[33]``, 70 endpoints); hold -0.025 ns at fast on one
+       partial-sum bank data pin
+   * - clocks
+     - fail
+     - clock-pin slew 505 ps at typical on ten field-combiner flops (limit
+       150 ps)
+   * - lvs
+     - fail
+     - 105,694, 62,672 and 95,188 faults at the edges of the three macro
+       kinds: "a wire touches its inner Metal1", one per standard-cell row
+   * - drc, rtl, mutants
+     - 
+     - see below
+
+The LVS faults have one cause. The floorplan stage makes rows across the
+whole core and does not cut them at the macros, so the Metal1 rails of 396
+row segments run over the ten SRAMs and touch their own Metal1. Cutting the
+rows under each macro and its halo in the macro stage is the fix; it was
+found after the run and not made in this session. The project's floorplan
+check did not look for it and should.
