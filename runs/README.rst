@@ -90,3 +90,12 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - 37,423 cells at synthesis
+   * - `first sign-off run <first_signoff.rst>`_
+     - fc39109
+     - GDS, sign-off
+     - -2.123
+     - -
+     - -0.025
+     - 0
+     - LVS fails
+     - 19 checks pass
