@@ -133,6 +133,11 @@ foreach inst [$block getInsts] {
 hard_blockage [expr {$core_left + $sum_width}] $core_bottom $sum_right_x [expr {$core_bottom + $sum_height}]
 hard_blockage [expr {$core_left + $sum_width}] $sum_upper_y $sum_right_x $south_block_top
 
+# rows under the macros
+# Rows are cut under every macro and its halo, so that no Metal1 rail of the grid
+# runs over a bank and touches its own Metal1.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # The gaps between banks that stand side by side in the north rows are the mouths
 # of the north channel, and the shots pass through the gap between the field
 # bank columns. Global placement crams them with logic, so they are soft blocked.

@@ -42,6 +42,15 @@ foreach {master port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
                     break
                 }
             }
+            # A group whose own ties already serve other groups borrows any free one.
+            if {$tie eq ""} {
+                foreach candidate $ties {
+                    if {![dict exists $used $candidate]} {
+                        set tie $candidate
+                        break
+                    }
+                }
+            }
             if {$tie eq ""} {
                 error "place: no free $master for the pins near [lindex $members 0 2]"
             }
