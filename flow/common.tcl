@@ -32,6 +32,9 @@ set accumulator_channel_density 50
 # pins
 set pin_pitch_tracks 2
 set deflection_layer Metal3
+# The deflection register stages stand this share of the core width in from the
+# west and east edges.
+set deflection_stage_position 0.30
 set edge_pin_layer Metal2
 
 # placement
