@@ -35,7 +35,38 @@ early: build/fcc/place.odb
 check-floorplan: build/fcc/place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
-ci: test check-scripts check-async-pins place early check-floorplan scan-shift
+ci: test check-scripts check-async-pins place early check-floorplan check-floorplan-bad check-supply-sources scan-shift
+
+# full sign-off
+# Every step runs whatever the steps before it gave, so that one run lists all
+# misses. The command's own step passes only on the verdict SIGNOFF PASS, since
+# the command exits with 0 on SIGNOFF OPEN as well.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
+    $(SIGNOFF_DIR)/full/report.json
+
+# $(1): step, $(2): command
+define signoff_step
+	set -o pipefail; if { $(2); } 2>&1 | tee $(SIGNOFF_DIR)/steps/$(1).log; then result=PASS; else result=FAIL; fi; \
+	    printf "%-22s %s\n" $(1) $$result >> $(SIGNOFF_DIR)/summary.txt
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_DIR)/steps
+	mkdir -p $(SIGNOFF_DIR)/steps
+	printf "%-22s %s\n" step result > $(SIGNOFF_DIR)/summary.txt
+	$(call signoff_step,flow,$(MAKE) finish gds views)
+	$(call signoff_step,signoff,$(SIGNOFF) run $(CONFIG) -j 4 --out $(SIGNOFF_DIR)/full && $(SIGNOFF_PASSED))
+	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_DB=build/fcc/final.odb)
+	$(call signoff_step,clock-skew,$(MAKE) clock-skew CLOCK_SKEW_DB=build/fcc/final.odb)
+	$(call signoff_step,xcheck,$(MAKE) xcheck)
+	$(call signoff_step,check-async-pins,$(MAKE) check-async-pins)
+	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
+	$(call signoff_step,utilization,$(MAKE) utilization)
+	$(call signoff_step,check-supply-sources,$(MAKE) check-supply-sources SUPPLY_SOURCES_DB=build/fcc/final.odb)
+	grep -h "^SIGNOFF " $(SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(SIGNOFF_DIR)/summary.txt
+	cat $(SIGNOFF_DIR)/summary.txt
+	! grep -q " FAIL$$" $(SIGNOFF_DIR)/summary.txt
 
 # own checks
 STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell

@@ -132,6 +132,13 @@ within 1% per rail, so that the total stays within 3%. A coarser TopMetal2
 pitch puts the feed points further apart than the block's analysis assumed,
 and the block's drop must then be analysed again at that pitch.
 
+The assumed TopMetal2 straps of each rail are 100 um apart. Measured from the
+die's bottom edge, VDD straps lie at y = 25 + 100k um and VSS straps at
+y = 75 + 100k um (k = 0, 1, 2 and so on) within the die. The analysis feeds
+each rail where one of these straps crosses a TopMetal1 strap of the same net.
+The feed points are generated from the layout's straps by
+``make supply-sources``.
+
 Planned revision
 ----------------
 

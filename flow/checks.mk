@@ -69,3 +69,84 @@ clock-skew-bad:
 	grep -q "FAIL: core_clk has no clock tree" $(CLOCK_SKEW_DIR)_no_tree/clock_skew_slow.log
 	! $(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR)_delayed_leaf,delay_leaf)
 	grep -q "FAIL: axi_\* register .* from the ctrl_clk mean" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
+
+# floorplan rows
+# Rows across the whole core, as they stand before the macro stage cuts them,
+# must fail under each of the ten macros.
+FLOORPLAN_CHECK_DB ?= build/fcc/place.odb
+FLOORPLAN_CHECK_START_DB ?= build/fcc/floorplan.odb
+FLOORPLAN_CHECK_DIR ?= $(CHECK_DIR)/floorplan
+
+.PHONY: check-floorplan-bad
+
+check-floorplan-bad:
+	mkdir -p $(FLOORPLAN_CHECK_DIR)
+	! FCC_CHECK_DB=$(FLOORPLAN_CHECK_DB) FCC_CHECK_START_DB=$(FLOORPLAN_CHECK_START_DB) FCC_FLOORPLAN_FAULT=full_rows \
+	    FCC_THREADS=$(CHECK_THREADS) timeout 600 openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(FLOORPLAN_CHECK_DIR)/full_rows.log 2>&1
+	grep "^FAIL: \|^check_floorplan" $(FLOORPLAN_CHECK_DIR)/full_rows.log
+	test $$(grep -c "^FAIL: [0-9]* rows run under .* or its .* halo" $(FLOORPLAN_CHECK_DIR)/full_rows.log) -eq 10
+
+# utilization
+# One openroad session for each database. The start bound is applied to the
+# database named floorplan.odb.
+UTILIZATION_DBS ?= build/fcc/floorplan.odb build/fcc/final.odb
+UTILIZATION_DIR ?= $(CHECK_DIR)/utilization
+
+.PHONY: utilization utilization-bad
+
+# $(1): database, $(2): bad input to make from the database, or empty
+define utilization_run
+FCC_CHECK_DB=$(1) FCC_UTILIZATION_FAULT=$(2) FCC_THREADS=$(CHECK_THREADS) \
+	    timeout 600 openroad -no_init -exit scripts/utilization.tcl
+endef
+
+utilization:
+	mkdir -p $(UTILIZATION_DIR)
+	( status=0; for database in $(UTILIZATION_DBS); do \
+	    log=$(UTILIZATION_DIR)/$$(basename $$database .odb).log; \
+	    $(call utilization_run,$$database,) > $$log 2>&1 || status=1; \
+	    grep "^utilization\|^UTILIZATION" $$log; \
+	done; exit $$status )
+
+# A die 1% too wide must fail the 2:1 outline.
+utilization-bad:
+	mkdir -p $(UTILIZATION_DIR)
+	! $(call utilization_run,$(firstword $(UTILIZATION_DBS)),scale_die) > $(UTILIZATION_DIR)/scale_die.log 2>&1
+	grep "^UTILIZATION" $(UTILIZATION_DIR)/scale_die.log
+	grep -q "^UTILIZATION FAIL: die .* is not 2:1 within one site" $(UTILIZATION_DIR)/scale_die.log
+
+# supply feed points
+# signoff/fcc_supply.toml is generated from the grid's TopMetal1 straps and
+# committed. The check makes it again and compares.
+SUPPLY_SOURCES_DB ?= build/fcc/pdn.odb
+SUPPLY_SOURCES_FILE := signoff/fcc_supply.toml
+SUPPLY_SOURCES_DIR ?= $(CHECK_DIR)/supply_sources
+
+.PHONY: supply-sources check-supply-sources check-supply-sources-bad
+
+# $(1): file to write, $(2): bad input to make from the database, or empty
+define supply_sources_run
+FCC_CHECK_DB=$(SUPPLY_SOURCES_DB) FCC_SUPPLY_FILE=$(1) FCC_SUPPLY_FAULT=$(2) FCC_THREADS=$(CHECK_THREADS) \
+	    timeout 300 openroad -no_init -exit scripts/supply_sources.tcl
+endef
+
+supply-sources:
+	$(call supply_sources_run,$(SUPPLY_SOURCES_FILE),)
+
+check-supply-sources:
+	rm -rf $(SUPPLY_SOURCES_DIR)
+	mkdir -p $(SUPPLY_SOURCES_DIR)
+	$(call supply_sources_run,$(SUPPLY_SOURCES_DIR)/fcc_supply.toml,)
+	diff $(SUPPLY_SOURCES_FILE) $(SUPPLY_SOURCES_DIR)/fcc_supply.toml
+
+# A VDD strap moved by one site must change its own feed points and no others.
+check-supply-sources-bad:
+	rm -rf $(SUPPLY_SOURCES_DIR)_moved
+	mkdir -p $(SUPPLY_SOURCES_DIR)_moved
+	$(call supply_sources_run,$(SUPPLY_SOURCES_DIR)_moved/fcc_supply.toml,move_strap)
+	! diff $(SUPPLY_SOURCES_FILE) $(SUPPLY_SOURCES_DIR)_moved/fcc_supply.toml > $(SUPPLY_SOURCES_DIR)_moved/diff.txt
+	head -4 $(SUPPLY_SOURCES_DIR)_moved/diff.txt
+	test $$(grep -c '^< *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -gt 0
+	test $$(grep -c '^< *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -eq $$(grep -c '^> *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt)
+	test $$(grep -c '^[<>]' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -eq $$(grep -c '^[<>] *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt)

@@ -2,6 +2,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 
 set placed_db [expr {[info exists ::env(FCC_CHECK_DB)] ? $::env(FCC_CHECK_DB) : "$build/place.odb"}]
 set start_db [expr {[info exists ::env(FCC_CHECK_START_DB)] ? $::env(FCC_CHECK_START_DB) : "$build/floorplan.odb"}]
+set fault [expr {[info exists ::env(FCC_FLOORPLAN_FAULT)] ? $::env(FCC_FLOORPLAN_FAULT) : ""}]
 set problems {}
 
 proc fail {message} {
@@ -204,6 +205,40 @@ proc check_keepouts {} {
     if {!$wrong} {
         note [format "macro keep-outs of %.0f um, accumulator channel %.1f%% full (cap %d%%)" \
             $::macro_halo $density $::accumulator_channel_density]
+    }
+}
+
+# rows
+# No row or row segment may reach under a macro or its halo, since the Metal1
+# rails that follow the rows would touch the macro's own Metal1.
+proc check_rows {} {
+    set reserved {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        lappend reserved [list [$inst getName] [expr {$x1 - $::macro_halo}] [expr {$y1 - $::macro_halo}] \
+            [expr {$x2 + $::macro_halo}] [expr {$y2 + $::macro_halo}]]
+    }
+    set rows [$::block getRows]
+    if {![llength $rows]} {
+        fail "the database holds no rows"
+        return
+    }
+    set under [dict create]
+    foreach row $rows {
+        lassign [box_um [$row getBBox]] rx1 ry1 rx2 ry2
+        foreach entry $reserved {
+            lassign $entry name x1 y1 x2 y2
+            if {min($rx2, $x2) - max($rx1, $x1) > 1e-6 && min($ry2, $y2) - max($ry1, $y1) > 1e-6} {
+                dict lappend under $name [$row getName]
+            }
+        }
+    }
+    dict for {name names} $under {
+        fail [format "%d rows run under %s or its %.0f um halo, such as %s" [llength $names] $name $::macro_halo [lindex $names 0]]
+    }
+    if {![dict size $under]} {
+        note [format "%d rows and row segments, none under a macro or its %.0f um halo" [llength $rows] $::macro_halo]
     }
 }
 
@@ -518,10 +553,34 @@ if {[catch {
     read_db $placed_db
     set block [ord::get_db_block]
     set dbu_per_micron [$block getDbUnitsPerMicron]
+
+    # bad input
+    # For the check's own test only: "full_rows" replaces the rows, in memory, by
+    # rows across the whole core, as they stand before the macro stage cuts them.
+    if {$fault eq "full_rows"} {
+        set core [$block getCoreArea]
+        set site [[lindex [$block getRows] 0] getSite]
+        set site_count [expr {[$core dx] / [$site getWidth]}]
+        set starts [dict create]
+        foreach row [$block getRows] {
+            dict set starts [lindex [$row getOrigin] 1] [$row getOrient]
+            odb::dbRow_destroy $row
+        }
+        set index 0
+        foreach y [lsort -integer [dict keys $starts]] {
+            odb::dbRow_create $block ROW_$index $site [$core xMin] $y [dict get $starts $y] HORIZONTAL $site_count [$site getWidth]
+            incr index
+        }
+        puts "bad input, $index full-width rows"
+    } elseif {$fault ne ""} {
+        error "unknown fault '$fault'"
+    }
+
     check_start
     check_outline
     check_macros
     check_keepouts
+    check_rows
     check_pins
     check_layers
     check_scan

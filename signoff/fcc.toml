@@ -1,4 +1,4 @@
-include = "signoff/fcc.limits.toml"
+include = ["signoff/fcc.limits.toml", "signoff/fcc_supply.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "ctrl_clk"]]
 patience = 4
