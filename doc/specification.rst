@@ -551,6 +551,35 @@ The block's analysis feeds each net at the assumed crossings of the chip's
 TopMetal2 straps with the block's TopMetal1 straps. The integration notes give
 the chip's share and the assumed strap pitch.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a901e35, the last commit that changed ``rtl/``.
+Synthesis of that RTL (the flow's synthesis stage, slow corner, seven row
+taps) gives 37,433 cells with 570,603 um2 of standard-cell area, and 0.789
+mm2 of SRAM. The outline follows from them at the planned 52% starting
+utilisation and 2:1 aspect ratio, and is fixed from now on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Die
+     - 2343.60 x 1171.80 um
+   * - Core
+     - 2312.64 x 1156.68 um (306 rows), 15.36 um margin west and east,
+       7.56 um south and north
+   * - Starting utilisation
+     - 51.85% (cells after one tie cell per constant pin and without
+       synthesis buffers, 598,333 um2, and SRAMs over the core)
+
+After freeze, an RTL change needs a reason from a report, a review finding or
+a failing test, written in its commit. The floorplan stage keeps the outline
+and stops if a changed netlist moves the starting utilisation outside 51% to
+53%.
+
 Floorplan
 ---------
 

@@ -11,6 +11,8 @@ set_thread_count $threads
 
 # outline
 set utilisation 0.52
+set utilisation_tolerance 0.01
+set frozen_rows 306
 set aspect_ratio 2.0
 set site_width 0.48
 set row_height 3.78

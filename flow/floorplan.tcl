@@ -51,8 +51,7 @@ foreach inst [$block getInsts] {
 
 # outline
 # The die is exactly twice as wide as tall and the core a whole number of rows
-# high. Of the two row counts around the planned height, the one nearer the
-# planned utilisation is taken.
+# high.
 proc outline {rows} {
     set core_height [expr {$rows * $::row_height}]
     set die_height [expr {$core_height + 2 * $::die_margin_y}]
@@ -62,12 +61,14 @@ proc outline {rows} {
     return [list $die_width $die_height $core_width $core_height $utilisation]
 }
 
-set planned_height [expr {sqrt(($cell_area + $macro_area) / $utilisation / $aspect_ratio)}]
-set rows [expr {int($planned_height / $row_height)}]
-if {abs([lindex [outline [expr {$rows + 1}]] 4] - $utilisation) < abs([lindex [outline $rows] 4] - $utilisation)} {
-    incr rows
+# The outline was fixed at RTL freeze from the synthesized cell area: 306 rows,
+# 2343.60 x 1171.80 um. A later netlist keeps it, and stops here if its start
+# utilisation leaves the plan's 51 to 53%.
+lassign [outline $frozen_rows] die_width die_height core_width core_height start_utilisation
+if {abs($start_utilisation - $utilisation) > $utilisation_tolerance} {
+    error [format "floorplan: start utilisation %.2f%% in the frozen outline, the plan has %.0f%%" \
+        [expr {100 * $start_utilisation}] [expr {100 * $utilisation}]]
 }
-lassign [outline $rows] die_width die_height core_width core_height start_utilisation
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

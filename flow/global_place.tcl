@@ -6,6 +6,60 @@ read_timing_setup
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# field combiner
+# Both weight banks face the combiner's channel, and so do the field banks that
+# it writes, but global placement pulls two thirds of the combiner into the band
+# below the lower weight bank, towards the accumulator. Its nets then go round
+# that 784 um bank (setup -3.6 ns at the first global route). The placer's
+# regions do not converge here (GPL-0304, GPL-0307), nor does a second placement
+# of the combiner alone among held cells (GPL-0305). So the combiner's places
+# are squeezed upright into the channel, in the same order, and the whole block
+# is placed again incrementally with the band below the channel blocked from the
+# west edge to the field banks.
+proc macro_box {name} {
+    set box [[$::block findInst $name] getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set weight_banks {}
+set field_left [$core xMax]
+set band_bottom [$core yMin]
+set halo [dbu $macro_halo]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [macro_box [$inst getName]]
+    switch -glob [$inst getName] {
+        u_field_combiner/* {lappend weight_banks $box}
+        u_shot_interpolator/* {set field_left [expr {min($field_left, [lindex $box 0])}]}
+        u_column_accumulator/* {set band_bottom [expr {max($band_bottom, [lindex $box 3] + $halo)}]}
+    }
+}
+set weight_banks [lsort -integer -index 1 $weight_banks]
+set channel_x1 [$core xMin]
+set channel_y1 [expr {[lindex $weight_banks 0 3] + $halo}]
+set channel_x2 [expr {$field_left - $halo}]
+set channel_y2 [expr {[lindex $weight_banks 1 1] - $halo}]
+
+set combiner {}
+foreach inst [$block getInsts] {
+    if {[string match u_field_combiner/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend combiner $inst
+    }
+}
+set lowest [tcl::mathfunc::min {*}[lmap inst $combiner {lindex [$inst getLocation] 1}]]
+set highest [tcl::mathfunc::max {*}[lmap inst $combiner {lindex [$inst getLocation] 1}]]
+set scale [expr {double($channel_y2 - $channel_y1 - [dbu $row_height]) / max(1, $highest - $lowest)}]
+foreach inst $combiner {
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, $channel_x1), $channel_x2 - [[$inst getMaster] getWidth])}]
+    $inst setLocation $x [expr {$channel_y1 + round(($y - $lowest) * $scale)}]
+}
+set fence [odb::dbBlockage_create $block [$core xMin] $band_bottom $channel_x2 $channel_y1]
+puts [format "global_place: field combiner, %d cells from %.1f to %.1f um squeezed into %.1f to %.1f um" \
+    [llength $combiner] [microns $lowest] [microns $highest] [microns $channel_y1] [microns $channel_y2]]
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $fence
+
 # deflection pipe
 # The bus crosses the core in three legs of about equal length: west pins to the
 # first register stage in the west third, to the second stage in the east third,
