@@ -86,10 +86,61 @@ foreach inst [$block getInsts] {
 # it (ODB-0445).
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# Repeaters every 200 um rather than 100 take three or four of the 11 to 19
+# buffer stages out of a register's clock path.
+set cts_buffer_distance 200
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# registers far from their driver
+# The builder hangs a register that joins no cluster on the branch net above the
+# leaf buffers, and leaves some leaf registers 300 to 700 um from their buffer.
+# Their clock slew reached 0.5 ns at the typical corner. Each group of such
+# registers within one cluster diameter gets a leaf buffer beside it.
+set far_distance [expr {5 * $cts_cluster_diameter}]
+set far_registers [dict create]
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [driver $net] eq "NULL"} continue
+    set branch 0
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
+            set branch 1
+            break
+        }
+    }
+    lassign [centre $iterm] x y
+    lassign [centre [driver $net]] driver_x driver_y
+    if {$branch || abs($x - $driver_x) + abs($y - $driver_y) > [dbu $far_distance]} {
+        dict lappend far_registers [$net getName] [list $pin $x $y]
+    }
+}
+set leaf_count 0
+dict for {net_name registers} $far_registers {
+    while {[llength $registers]} {
+        lassign [lindex $registers 0] first x0 y0
+        set group {}
+        set rest {}
+        foreach register $registers {
+            lassign $register pin x y
+            if {[llength $group] < $cts_cluster_size && abs($x - $x0) + abs($y - $y0) <= [dbu $cts_cluster_diameter]} {
+                lappend group $register
+            } else {
+                lappend rest $register
+            }
+        }
+        set registers $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap register $group {lindex $register 2}]] / [llength $group]}]
+        incr leaf_count
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects $first] \
+            -load_pins [lmap register $group {lindex $register 0}] -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_branch_leaf$leaf_count -net_name clknet_branch_leaf$leaf_count
+    }
+}
+puts "cts: registers on [dict size $far_registers] nets, $leaf_count leaf buffers added"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -189,6 +240,45 @@ foreach inst [dict keys $targets] {
         [dict get $chain_length $inst] [clock_arrival [$inst getName]/A_CLK slow] [dict get $targets $inst]]
 }
 
+# clock fanout
+# The builder's root over a dense gated group (the deflection stages) drives up
+# to 32 buffers, and the SRAM chains add loads to branch nets. Such loads are
+# split along the longer side of the net into groups of at most eight, each
+# behind a buffer.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [driver $net] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set count [llength $loads]
+    if {$count <= $cts_cluster_size} continue
+    set sta_pins [dict create]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    set points [lmap iterm $loads {concat $iterm [centre $iterm]}]
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set size [expr {int(ceil($count / ceil($count / double($cts_cluster_size))))}]
+    for {set first 0} {$first < $count} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+        incr split_count
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+            -load_pins [lmap point $group {dict get $sta_pins [lindex $point 0]}] -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_fanout$split_count -net_name clknet_fanout$split_count
+    }
+    puts "cts: [$net getName] with $count loads split"
+}
+estimate_parasitics -placement
+
 # insertion delay
 # Both trees end at one mean insertion delay, so that aligned clock pins give
 # aligned registers. The earlier tree gets a chain of clock buffers at its root,
@@ -277,7 +367,16 @@ if {[llength $chained]} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+report_corner_timing cts_repaired
 
+# Legalising the repaired cells cost 3.2 ns of setup on the combiner's adder
+# once (from +0.10 to -3.15 ns at slow), so timing is repaired again on the
+# legal placement and the few new cells legalised.
+detailed_placement
+estimate_parasitics -placement
+report_corner_timing cts_legal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,8 +26,8 @@ report_corner_timing global_route_first
 # length had not finished its first pass after seven minutes.
 set setup_margin 0.0
 set setup_iterations 300
-set hold_margin 0.05
-repair_design
+set hold_margin 0.08
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -43,9 +43,11 @@ remove_fillers
 set instances_before [instance_states]
 set nets_before [net_states]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# Sign-off times one corner at a time and read hold 0.05 ns worse than this
+# two-corner session on an SRAM data pin, hence the margin.
+repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 check_placement -verbose
 
