@@ -14,6 +14,13 @@ Views
 The views written so far come from a layout that misses setup, so they are
 not for use at the chip level yet.
 
+The block is flat: it holds no hardened partition of its own, so timing
+across levels inside it does not arise, and the block is signed off flat
+with its own parasitics. At the chip, the block is timed through its timing
+models, which leave out the paths between its registers. Each model is
+written in an OpenROAD session with only its own corner loaded, from the
+functional constraints without the inputs' driving cell.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74

@@ -25,7 +25,7 @@ set macro_spacing 40.0
 set accumulator_channel 200.0
 set shot_gap 120.0
 set macro_halo 10.0
-set minimum_band 132.3
+set minimum_band 120.0
 set minimum_north_channel 120.0
 # Placement density cap over the accumulator channel, which keeps room for the
 # saturation change of about 40 cells per loop beside the partial-sum banks.

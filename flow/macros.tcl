@@ -80,9 +80,7 @@ lassign [macro_size RM_IHPSG13_1P_256x48_c2_bm_bist] field_width field_height
 
 set north_upper_y [snap_y [expr {$core_top - $weight_height}]]
 set free_height [expr {$north_upper_y - $weight_height - $south_block_top}]
-# The band takes what the deflection pins and their keep-outs need, and the
-# north channel the rest: the combiner and the interpolator crowd the channel.
-set north_channel [expr {floor(($free_height - $minimum_band) / $row_height) * $row_height}]
+set north_channel [expr {ceil($free_height / 2 / $row_height) * $row_height}]
 set north_lower_y [snap_y [expr {$north_upper_y - $north_channel - $weight_height}]]
 set band_height [expr {$north_lower_y - $south_block_top}]
 if {$band_height < $minimum_band || $north_channel < $minimum_north_channel} {
