@@ -26,10 +26,12 @@ report_corner_timing global_route_first
 # length had not finished its first pass after seven minutes.
 set setup_margin 0.0
 set setup_iterations 300
-set hold_margin 0.08
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $setup_iterations -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Hold is left to the route repair stage. Here hold repair legalises and
+# estimates again every few moves, about 15 s an iteration, and circled on one
+# SRAM data pin for over 100 iterations without progress (-max_iterations does
+# not bound it).
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose

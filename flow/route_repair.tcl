@@ -47,7 +47,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 300 -verbose
 # Sign-off times one corner at a time and read hold 0.05 ns worse than this
 # two-corner session on an SRAM data pin, hence the margin.
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
