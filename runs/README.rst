@@ -99,3 +99,21 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - LVS fails
      - 19 checks pass
+   * - `combiner in its channel <combiner_placement.rst>`_
+     - 6c582bf
+     - global route
+     - -
+     - -
+     - +0.037
+     - 5,778
+     - -
+     - withdrawn
+   * - `layout of the frozen RTL <frozen_rtl_layout.rst>`_
+     - 092b1d4
+     - GDS, views
+     - -1.350
+     - -12.3
+     - +0.036
+     - 0
+     - 0 router, 0 antenna
+     - 43,917 cells, 0.759 mm2 of cells, 57.85% of the core

@@ -21,3 +21,18 @@ but left two survivors:
   where every use of ``row_minus_one_in`` is masked by ``node_final``, so the
   term is redundant and no input reaches the mutant. It survived the later
   run too and stays a listed survivor; the design was not changed for it.
+
+Known gap in the bench
+----------------------
+
+No bench run freezes the field combiner. A finished node waits in step 10
+only while its offer to the field banks is pending with the next node
+behind it, and in every run the offer is taken within two cycles, so the
+freeze branch of ``rtl/fcc_field_combiner.v`` (``freeze = step[10] &
+output_present & ~handshake``) is the one branch that coverage does not
+reach. Coverage still passes its 90% bars. A probe outside the repository,
+which held the field-write handshake low at random for up to 40 cycles, was
+run on a changed combiner (a pipelined accumulate, not taken), not on the
+frozen RTL, so the freeze of the frozen RTL is untested, and a mutant that
+disables it would survive a draw that picks it. A bench run that closes the field ring long enough to freeze the
+combiner is the fix; it is not written yet.

@@ -1,0 +1,96 @@
+Layout of the frozen RTL
+========================
+
+``make finish gds views`` built the block from synthesis to the GDS and the
+hand-off views on the frozen RTL (commit a901e35) with the flow of commit
+092b1d4, eight threads, in 65 minutes (detailed routing 23, route repair
+17). The die is the frozen outline, 2343.60 x 1171.80 um. Changes against the
+first routed layout: the outline fixed at freeze, rows cut under the macros,
+the deflection stages placed in the west and east thirds of the band, a
+shorter clock tree with leaf buffers for far sinks, a second setup repair
+after legalising, 20% slew and capacitance margins in the repair stages, and
+hold left to the route repair stage.
+
+Slack is at the slow corner (setup) and the fast corner (hold), from the
+flow's own two-corner session, with placement, global-route or extracted
+parasitics as the stage has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Hold fast (ns)
+     - Other figures
+   * - placement (ideal clocks)
+     - +0.155 / 0
+     - -
+     - 41,027 cells, 667,549 um2
+   * - clock tree, after repair
+     - +0.156 / 0
+     - +0.046
+     - mean insertion 1.951 ns (core_clk), 2.013 ns (ctrl_clk); 44 leaf
+       buffers for far sinks, three clock nets split
+   * - first global route
+     - -3.352 / -192.4
+     - -0.175
+     - overflow 0
+   * - global route, after repair
+     - -1.157 / -49.7
+     - -0.209
+     - overflow 0, no antenna net
+   * - detailed route
+     - -1.451 / -13.9 (extracted)
+     - -0.193
+     - 0 router violations; 7 antenna nets repaired in the stage
+   * - route repair and final
+     - -1.350 / -12.3 (extracted)
+     - +0.036 (slow +0.210)
+     - 212 hold buffers, 0 router violations, 0 antenna nets; 43,917 cells,
+       758,860 um2 without fill, 57.85% of the core with macros
+
+The worst path left is in the shot interpolator,
+``stage4_fraction_x[7]`` to ``field_quantity[1].stage5_lower[15]``: the
+fraction register drives 0.176 pF into a five-buffer fan-out tree (1.7 ns)
+ahead of the multiply-add, and its capture clock arrives 0.20 ns before its
+launch clock. The field combiner's accumulate path
+(``product_even`` to ``accumulator[35]``, a three-operand 36-bit add of
+about 30 gates) follows; at global route it read -3.35 ns before repair,
+with two of its nets going round the lower weight bank.
+
+The project's own checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Check
+     - Result
+     - Figure
+   * - ``make utilization``
+     - pass
+     - start 51.85% (floorplan), final 57.85%; standard cells 42.95% of the
+       free core
+   * - ``make scan-shift`` on final.odb
+     - pass
+     - 8 chains, 922 shifts
+   * - ``make clock-skew`` on final.odb
+     - fail
+     - crossing skew at slow -0.440 ns (control row taps to core row
+       shadows), +0.282 ns and -0.348 ns, against 0.10 ns; typical -0.267
+       ns, fast -0.209 ns. Means differ by 0.117 ns (slow), 0.053 (typical),
+       0.030 (fast). Port register spreads 0.076 to 0.290 ns, within their
+       bounds.
+   * - ``make xcheck``
+     - pass
+     - no control output unknown in 200 cycles after reset
+   * - ``make check-async-pins``
+     - pass
+     - 5,304 flip-flops
+   * - ``make check-floorplan``
+     - pass
+     - 490 rows and row segments, none under a macro or its halo
+   * - ``make check-supply-sources`` on final.odb
+     - pass
+     - 360 VDD and 345 VSS feed points, as committed
