@@ -59,7 +59,9 @@ are kept in the runs records.
        core-domain flop.
      - ``+test=core_reset``, ``+test=ctrl_reset``, ``+test=both_resets``,
        sign-off timing
-     - bench passes (d91533f); sign-off timing not run yet
+     - bench passes (d91533f); sign-off timing of the layout of 092b1d4
+       meets hold at every corner in both modes, including the reset
+       paths; setup is open (signoff/pending)
    * - 5
      - A shot in cell column 127 needs column 128. The 7-bit column plus one
        wraps to 0 and blends in a node 127 pitches away, without a flag.
@@ -106,7 +108,9 @@ are kept in the runs records.
        bounds core-to-control register skew. The integration notes ask for
        aligned pins.
      - Clock tree run with the skew script at slow, typical and fast
-     - planned
+     - fails: on the routed tree of 092b1d4 the means differ by 0.117 ns
+       (slow) and single crossing pairs reach -0.440 ns against 0.10 ns;
+       listed in signoff/pending
    * - 10
      - A block signed off at 3% static drop per rail, plus the chip's own
        drop, leaves the cells beyond 3%.
@@ -115,7 +119,8 @@ are kept in the runs records.
        integration notes state the chip's share and the assumed TopMetal2
        pitch.
      - Sign-off IR drop with sources at the assumed TopMetal2 crossings
-     - planned
+     - passes on the layout of 092b1d4: 0.23% (VDD) and 0.16% (VSS) at
+       705 feed points, against 2%
    * - 11
      - At a stripe start the row limit is 0, which is a legal row. A row-0
        shot is then accepted before rows 0 and 1 exist and is corrected with
@@ -154,7 +159,8 @@ are kept in the runs records.
      - A bound of 0.10 ns in the integration notes, added to the setup and
        hold uncertainty between the clocks in both directions.
      - SDC uncertainty between the clocks, sign-off timing
-     - in the SDC since 762f725; sign-off timing not run yet
+     - in the SDC since 762f725; sign-off timing of the layout of 092b1d4
+       meets hold across both clocks at every corner
    * - 15
      - Weight writes change a stripe in progress, because the weights are not
        shadowed. The 256 tiles fill both weight banks.
