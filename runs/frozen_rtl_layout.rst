@@ -94,3 +94,31 @@ The project's own checks on the final database:
    * - ``make check-supply-sources`` on final.odb
      - pass
      - 360 VDD and 345 VSS feed points, as committed
+
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/fcc.toml -j 4`` judged ``build/fcc`` as built above.
+Passed: lock, design, size, structure, placement, crossings, equiv, grid,
+parasitics, bench, corners, coverage, routing, power, exceptions,
+constrained, sdc, ir, macros, rtl, gatesim. IR drop is 0.23% (VDD) and 0.16%
+(VSS) at the 705 feed points of the assumed TopMetal2 crossings, against 2%.
+LVS and antenna found nothing; both failed only on their stale pending rows,
+which are now removed. Open: slack (setup -1.350 ns at slow in func, 31
+endpoints; hold met at every corner in both modes), electrical (72 pins over
+slew and one over capacitance at slow, three SRAM write-enable pins over
+slew at typical) and clocks (198 ps clock-pin slew at typical on 15
+field-combiner weight registers, against 150 ps). The remaining checks'
+results are in the closing table of the run table's row.
+
+The slew misses are nets that cross a macro row. The worst, an
+``o21ai_1`` in the interpolator at y = 892 um driving a register at
+y = 741 um (4.27 ns), lies 150 um apart in a straight line but across a
+field bank, so its wire goes round the bank; the combiner's worst
+(``multiply_even[14]``, an ``xor2_1``, 3.60 ns) crosses the lower weight bank
+the same way. The repair stages buffer by the straight-line estimate and do
+not see them. An electrical repair stage on the routed database
+(repair_design with extracted parasitics, then an incremental route) was
+tried in a copy: it changed 14 instances, left the same worst slews and made
+setup 0.04 ns worse, so it was not committed. Buffering each such driver at
+its own location on the routed wire is the next step.

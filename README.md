@@ -26,18 +26,20 @@ signoff/pending lists every known miss.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 260 ps | 8.70 ns | worst slack -1.569 ns routed (flow, extracted); +0.269 ns placed on the changed RTL | clock tree and routing, fc39109; RTL changes for timing, a901e35 |
-| Hold, fast corner | 50 ps uncertainty | +0.029 ns routed (flow) | clock tree and routing, fc39109 |
-| Shot latency | at most 10 cycles | 9 | function sign-off, d91533f |
-| Shot rate, density at full rate | 937 per 1000 cycles | 937 | function sign-off, d91533f |
-| Density rate | at most 8 cycles per node | 8 | function sign-off, d91533f |
-| Deflection latency | exactly 2 cycles | 2 | function sign-off, d91533f |
-| Size | about 31,000 cells | 37,308 at synthesis (0.564 mm2); 44,996 routed | first synthesis, 2b67378 |
-| Outline | 2:1, 52% starting utilisation | 2336.04 x 1168.02 um, 51.96% | first placement, 762f725 |
-| Routing | no overflow, Metal1 to Metal5 | overflow 0, 0 router violations, 0 antenna nets | clock tree and routing, fc39109 |
-| Static IR drop | 2% per rail (block share) | 0.15% fed over every TopMetal1 pin, not yet at the chip's TopMetal2 crossings | first sign-off run, fc39109 |
-| DRC, LVS | clean | see runs/first_signoff.rst | first sign-off run |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | function sign-off, d91533f |
+| Core clock, slow corner, 5% OCV, 260 ps | 8.70 ns | worst slack -1.350 ns, 31 endpoints (sign-off, func) | layout of the frozen RTL, 092b1d4 |
+| Hold, every corner, both modes | met | met (sign-off); +0.036 ns at fast in the flow | layout of the frozen RTL, 092b1d4 |
+| Shot latency | at most 10 cycles | 9 | sign-off bench, 092b1d4 |
+| Shot rate, density at full rate | 937 per 1000 cycles | 937 | sign-off bench, 092b1d4 |
+| Density rate | at most 8 cycles per node | 8 | sign-off bench, 092b1d4 |
+| Deflection latency | exactly 2 cycles | 2 | sign-off bench, 092b1d4 |
+| Size | about 31,000 cells | 37,433 at synthesis (0.571 mm2); 43,917 routed (0.759 mm2) | RTL freeze, a901e35; layout, 092b1d4 |
+| Outline | 2:1, 52% starting utilisation | 2343.60 x 1171.80 um, 51.85% (fixed at freeze) | RTL freeze, a901e35 |
+| Routing | no overflow, Metal1 to Metal5 | overflow 0, 0 router violations, 0 antenna nets | layout of the frozen RTL, 092b1d4 |
+| Static IR drop | 2% per rail (block share) | 0.23% (VDD), 0.16% (VSS), fed at the assumed TopMetal2 crossings | layout of the frozen RTL, 092b1d4 |
+| LVS | clean | passes (SRAMs as the kit's black boxes) | layout of the frozen RTL, 092b1d4 |
+| Slew, capacitance | within Liberty limits | 72 pins over slew and 1 over capacitance at slow, 3 SRAM pins over slew at typical | layout of the frozen RTL, 092b1d4 |
+| Clock-pin slew | at most 150 ps at typical | 198 ps on 15 pins | layout of the frozen RTL, 092b1d4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | sign-off, 092b1d4 |
 
 Run records are in runs/, the plan and specification in doc/ (start at
 doc/index.rst).
@@ -58,9 +60,18 @@ The project needs these installed tools, and copies none of their files:
 make test        # model self-test, generated cases, lock, design, bench, coverage, mutants
 make place       # synthesis through placement, databases in build/fcc/
 make ci          # what CI runs: test, own checks, placement, early sign-off, floorplan and scan checks
-make finish gds  # clock tree, routing, repair, antennas, fill and the GDS (about 70 minutes on 8 threads)
+make finish gds  # clock tree, routing, repairs, antennas, fill and the GDS (about 65 minutes on 8 threads)
 make views       # LEF, Liberty per corner, netlist, SDC, SPEF and pin order in build/fcc/views/
+make signoff     # all of the above, then the sign-off command and every own check, with a summary
 ```
+
+The project's own checks, each shown failing on a bad input by its `-bad`
+target or, for `xcheck` and `check-async-pins`, by `make check-scripts`: `scan-shift` (a shift through all eight chains), `xcheck` (no
+control output unknown after reset in a four-state simulation),
+`clock-skew` (register skew across the two clocks and at the port registers,
+per corner), `utilization`, `check-floorplan` (macros, pins, rows under
+macros), `check-async-pins` and `check-supply-sources` (the IR feed points of
+signoff/fcc_supply.toml against the layout's straps).
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes.
