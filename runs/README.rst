@@ -117,3 +117,12 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - 0 router, 0 antenna
      - 43,917 cells, 0.759 mm2 of cells, 57.85% of the core
+   * - `sign-off of the frozen RTL's layout <frozen_rtl_layout.rst>`_
+     - 092b1d4
+     - GDS, sign-off
+     - -1.350
+     - -12.3
+     - +0.036
+     - 0
+     - DRC and LVS pass
+     - 24 checks pass; 52.16 mW

@@ -98,18 +98,53 @@ The project's own checks on the final database:
 Sign-off of this layout
 -----------------------
 
-``signoff run signoff/fcc.toml -j 4`` judged ``build/fcc`` as built above.
-Passed: lock, design, size, structure, placement, crossings, equiv, grid,
-parasitics, bench, corners, coverage, routing, power, exceptions,
-constrained, sdc, ir, macros, rtl, gatesim. IR drop is 0.23% (VDD) and 0.16%
-(VSS) at the 705 feed points of the assumed TopMetal2 crossings, against 2%.
-LVS and antenna found nothing; both failed only on their stale pending rows,
-which are now removed. Open: slack (setup -1.350 ns at slow in func, 31
-endpoints; hold met at every corner in both modes), electrical (72 pins over
-slew and one over capacitance at slow, three SRAM write-enable pins over
-slew at typical) and clocks (198 ps clock-pin slew at typical on 15
-field-combiner weight registers, against 150 ps). The remaining checks'
-results are in the closing table of the run table's row.
+``signoff run signoff/fcc.toml -j 4`` judged ``build/fcc`` as built above
+(54 minutes). Verdict SIGNOFF FAIL: 24 checks passed, three failed and three
+are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Result
+     - Figure or first failure
+   * - lock, design, size, structure, placement, crossings, equiv, grid,
+       parasitics, bench, corners, coverage, routing, exceptions,
+       constrained, sdc, macros, rtl, gatesim, mutants, goals
+     - pass
+     - bench figures 937, 9, 8 and 2; routed wire 3.28 m (Metal2 0.60,
+       Metal3 1.20, Metal4 0.40, Metal5 1.08 m); mutants: the listed
+       survivor 22 only
+   * - power
+     - pass
+     - 52.16 mW on the workload (clock 14.62, macros 13.48, leakage 0.013)
+   * - ir
+     - pass
+     - 0.23% (VDD, 2.8 mV) and 0.16% (VSS) at the 705 feed points of the
+       assumed TopMetal2 crossings, against 2%
+   * - drc
+     - pass
+     - the kit's deck; SRAMs as the kit's black boxes; density not checked
+   * - lvs, antenna
+     - fail
+     - nothing found; each failed only on its stale pending row, since
+       removed
+   * - record
+     - error
+     - runs/signoff.csv did not exist yet
+   * - slack
+     - open
+     - setup -1.350 ns at slow in func, 31 endpoints, -12.28 ns in all; hold
+       met at every corner in both modes (+0.036 ns)
+   * - electrical
+     - open
+     - 72 pins over slew and one over capacitance (300.8 of 300 fF) at slow;
+       three SRAM write-enable pins over slew at typical (0.64 of 0.476 ns)
+   * - clocks
+     - open
+     - clock-pin slew 198 ps at typical on 15 field-combiner weight
+       registers, against 150 ps
 
 The slew misses are nets that cross a macro row. The worst, an
 ``o21ai_1`` in the interpolator at y = 892 um driving a register at

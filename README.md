@@ -36,7 +36,8 @@ signoff/pending lists every known miss.
 | Outline | 2:1, 52% starting utilisation | 2343.60 x 1171.80 um, 51.85% (fixed at freeze) | RTL freeze, a901e35 |
 | Routing | no overflow, Metal1 to Metal5 | overflow 0, 0 router violations, 0 antenna nets | layout of the frozen RTL, 092b1d4 |
 | Static IR drop | 2% per rail (block share) | 0.23% (VDD), 0.16% (VSS), fed at the assumed TopMetal2 crossings | layout of the frozen RTL, 092b1d4 |
-| LVS | clean | passes (SRAMs as the kit's black boxes) | layout of the frozen RTL, 092b1d4 |
+| DRC, LVS | clean | both pass (SRAMs as the kit's black boxes; DRC density not checked) | layout of the frozen RTL, 092b1d4 |
+| Power | - | 52.16 mW on the workload | layout of the frozen RTL, 092b1d4 |
 | Slew, capacitance | within Liberty limits | 72 pins over slew and 1 over capacitance at slow, 3 SRAM pins over slew at typical | layout of the frozen RTL, 092b1d4 |
 | Clock-pin slew | at most 150 ps at typical | 198 ps on 15 pins | layout of the frozen RTL, 092b1d4 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass | sign-off, 092b1d4 |
