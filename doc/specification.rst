@@ -556,7 +556,7 @@ RTL freeze
 
 The RTL is frozen at commit a901e35, the last commit that changed ``rtl/``.
 Synthesis of that RTL (the flow's synthesis stage, slow corner, seven row
-taps) gives 37,433 cells with 570,603 um2 of standard-cell area, and 0.789
+taps) gives 37,423 standard cells with 570,603 um2 of area, and 0.789
 mm2 of SRAM. The outline follows from them at the planned 52% starting
 utilisation and 2:1 aspect ratio, and is fixed from now on:
 
