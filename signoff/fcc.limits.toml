@@ -97,3 +97,8 @@ max = 8
 figure = "bench_deflection_latency_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 2:1, 52% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 2747000
