@@ -39,6 +39,7 @@ SCENARIOS = [
     Scenario("probe", 2, 67, (0x123456, 0x654321), (4, 5), "random", "mixed", "random", True),
     Scenario("tall", 128, 79, (0x040000, 0x000100), (1, 2), "gaussian", "mixed", "pattern", False,
              pool_per_row=4, first_density_row=240, first_tile=224),
+    Scenario("ring", 14, 89, (0x012300, 0x045600), (1, 2), "gaussian", "mixed", "random", True),
 ]
 
 

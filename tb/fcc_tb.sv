@@ -4,7 +4,7 @@ module fcc_tb;
 
     localparam int POOL_MAX = 512;
     localparam int DENSITY_MAX = 44 * 128;
-    localparam int NODES_MAX = 5 * 128;
+    localparam int NODES_MAX = 14 * 128;
     localparam int TILE_WORDS_MAX = 96;
 
     localparam logic [11:0] REG_CONTROL = 12'h000;
@@ -351,6 +351,7 @@ module fcc_tb;
     int limit_height = 2;
     bit limit_previous_valid = 1'b0;
     int limit_previous = 0;
+    int limit_floor = 0;
 
     int start_handshakes = 0;
 
@@ -381,12 +382,16 @@ module fcc_tb;
         int need_beats;
         longint gap;
 
-        // limit against the density taken so far
+        // limit against the density taken so far and against the highest floor of the stripe
+        if (shot_in_row_floor > limit_floor) limit_floor = shot_in_row_floor;
         if (limit_epoch_active && shot_in_row_limit_valid === 1'b1) begin
             if (shot_in_row_limit > limit_height - 1) begin
                 fail($sformatf("shot_in_row_limit %0d beyond the stripe height %0d", shot_in_row_limit, limit_height));
             end
             need_rows = (shot_in_row_limit + 1 < limit_height - 1) ? shot_in_row_limit + 1 : limit_height - 1;
+            if (need_rows > limit_floor + 7) begin
+                fail($sformatf("shot_in_row_limit %0d needs coarse row %0d, which floor %0d does not allow", shot_in_row_limit, need_rows, limit_floor));
+            end
             need_beats = ((2 * need_rows + 4 < 2 * limit_height - 1) ? 2 * need_rows + 4 : 2 * limit_height - 1) * 128 + 128;
             if (density_taken < need_beats) begin
                 fail($sformatf("shot_in_row_limit %0d before density beat %0d was taken (%0d taken)", shot_in_row_limit, need_beats - 1, density_taken));
@@ -479,6 +484,7 @@ module fcc_tb;
     bit source_has_offer = 1'b0;
     entry_t source_offer;
     int source_gap_percent = 0;
+    int source_pace = 0;
     int source_idle = 0;
     bit pool_mode = 1'b0;
     bit pool_stop = 1'b0;
@@ -504,6 +510,8 @@ module fcc_tb;
     bit limit_track_valid = 1'b0;
     int limit_track_value = 0;
     longint tag_accept_cycle [0:255];
+    bit field_count_active = 1'b0;
+    int field_writes = 0;
 
     initial begin
         source_offer = '0;
@@ -528,8 +536,27 @@ module fcc_tb;
         longint latency;
         bit offer_now;
         logic [6:0] floor_next;
+        int need_writes;
 
         floor_next = shot_in_row_floor;
+
+        // Field writes are counted as the low cycles of shot_in_ready. This holds only while few
+        // shots are inside, so that no credit is short, and the ring test paces its shots for it.
+        if (field_count_active && !core_quiet) begin
+            if (shot_in_ready !== 1'b1) begin
+                if (shot_expected.size() > 6) fail($sformatf("shot_in_ready low with %0d shots inside, field writes not countable", shot_expected.size()));
+                if (field_writes / 128 > shot_in_row_floor + 7) begin
+                    fail($sformatf("field node (%0d, %0d) written while the floor is %0d", field_writes / 128, field_writes % 128, shot_in_row_floor));
+                end
+                field_writes++;
+            end
+            if (limit_epoch_active && shot_in_row_limit_valid === 1'b1) begin
+                need_writes = 128 * (((shot_in_row_limit + 1 < limit_height - 1) ? shot_in_row_limit + 1 : limit_height - 1) + 1);
+                if (field_writes < need_writes) begin
+                    fail($sformatf("shot_in_row_limit %0d with %0d field nodes written, expected at least %0d", shot_in_row_limit, field_writes, need_writes));
+                end
+            end
+        end
 
         // limit changes, for the throughput window
         if (shot_in_row_limit_valid === 1'b1 && (!limit_track_valid || shot_in_row_limit != limit_track_value)) begin
@@ -560,6 +587,7 @@ module fcc_tb;
             if (in_order) shots_in_order++;
             else order_errors_seen++;
             source_has_offer = 1'b0;
+            source_idle = source_pace;
             if (source_gap_percent > 0 && random_percent(STREAM_SOURCE, source_gap_percent)) begin
                 source_idle = random_range(STREAM_SOURCE, 1, 12);
             end
@@ -973,7 +1001,7 @@ module fcc_tb;
             $readmemh({path, "weights.hex"}, weight_mem);
             $readmemh({path, "density.hex"}, density_mem);
             $readmemh({path, "pool.hex"}, pool_mem);
-            if (name == "sa" || name == "sb" || name == "probe") begin
+            if (name == "sa" || name == "sb" || name == "probe" || name == "ring") begin
                 $readmemh({path, "nodes.hex"}, nodes_mem);
             end
             scenario_name = name;
@@ -1207,6 +1235,7 @@ module fcc_tb;
             end
             limit_height = scenario_height;
             limit_previous_valid = 1'b0;
+            limit_floor = shot_in_row_floor;
             limit_epoch_active = 1'b1;
             read_status(status);
             if (!status[STATUS_BUSY]) fail("BUSY low after a start");
@@ -1388,6 +1417,7 @@ module fcc_tb;
             @(negedge core_clk);
             limit_height = scenario_height;
             limit_previous_valid = 1'b0;
+            limit_floor = shot_in_row_floor;
             limit_epoch_active = 1'b1;
             limit_must_be_low = 1'b0;
             density_load(scenario_height, 1'b0);
@@ -1603,6 +1633,136 @@ module fcc_tb;
             finish_stripe();
             read_expect(REG_ORDER_COUNT, 32'd1);
             read_expect(REG_STATUS, 32'h100);
+        endtask
+
+        // field ring full: the floor is held while density keeps arriving
+
+        static task automatic queue_node_row(int row, int floor);
+            @(negedge core_clk);
+            for (int column = 0; column < 128; column++) begin
+                shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, floor, nodes_mem[row * 128 + column]));
+            end
+        endtask
+
+        static task automatic wait_density_still(int quiet, int timeout);
+            longint deadline;
+            longint since;
+            int taken;
+            deadline = cycle + timeout;
+            since = cycle;
+            taken = density_taken;
+            while (cycle - since < quiet) begin
+                @(negedge core_clk);
+                if (density_taken != taken) begin
+                    taken = density_taken;
+                    since = cycle;
+                end
+                if (cycle > deadline) finish_fail($sformatf("density does not stop with the floor at %0d (%0d beats taken)", shot_in_row_floor, density_taken));
+            end
+        endtask
+
+        // With the floor at f, rows 0 to f+7 are written, row f+8 waits and the limit is f+6.
+        // The waiting row's first node completes at density row 2f+20, so the stream stops in that row.
+        static task automatic hold_frozen(int floor, int node_row, int timeout);
+            int taken;
+            int writes;
+            longint stop;
+            longint deadline;
+            logic [31:0] status;
+
+            wait_density_still(400, timeout);
+            taken = density_taken;
+            writes = field_writes;
+            $display("ring: floor %0d, combiner waits at row %0d after %0d field nodes, density stopped at beat %0d of %0d",
+                     floor, floor + 8, writes, taken, density_beats);
+            if (writes != 128 * (floor + 8)) fail($sformatf("%0d field nodes written with the floor at %0d, expected %0d", writes, floor, 128 * (floor + 8)));
+            if (2 * floor + 20 < 2 * scenario_height) begin
+                if (taken < 128 * (2 * floor + 19) || taken >= 128 * (2 * floor + 21)) begin
+                    fail($sformatf("density stopped at beat %0d, expected within density row %0d", taken, 2 * floor + 20));
+                end
+            end else if (taken != density_beats) begin
+                fail($sformatf("density stopped at beat %0d of %0d, although the waiting row is emitted after the last beat", taken, density_beats));
+            end
+            if (shot_in_row_limit_valid !== 1'b1 || shot_in_row_limit != 7'(floor + 6)) begin
+                fail($sformatf("limit %0d valid %b while the combiner waits with the floor at %0d, expected %0d", shot_in_row_limit, shot_in_row_limit_valid, floor, floor + 6));
+            end
+            read_status(status);
+            if (!status[STATUS_BUSY]) fail("BUSY low while the combiner waits for the floor");
+
+            // the oldest row in the ring, then the row at the limit, read while the next row waits
+            queue_node_row(floor, floor);
+            if (node_row >= 0) queue_node_row(node_row, floor);
+            for (int index = 0; index < 4; index++) begin
+                shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_AT_LIMIT, floor + 6, floor, pool_pair(floor + 6, index)));
+            end
+            if (floor == 0) shot_program.push_back(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 7, 0, pool_pair(7, 1)));
+
+            stop = cycle + 600;
+            deadline = cycle + 4000;
+            while (cycle < stop || shot_program.size() > 0 || source_has_offer || shot_expected.size() > 0) begin
+                @(negedge core_clk);
+                if (density_taken != taken) fail($sformatf("density beat taken while the combiner waits with the floor at %0d", floor));
+                if (dens_tvalid !== 1'b1) fail("no density beat offered while the combiner waits");
+                if (field_writes != writes) fail($sformatf("field node written while the floor stays at %0d", floor));
+                if (shot_in_row_limit_valid !== 1'b1 || shot_in_row_limit != 7'(floor + 6)) begin
+                    fail($sformatf("limit changed to %0d valid %b while the floor stays at %0d", shot_in_row_limit, shot_in_row_limit_valid, floor));
+                end
+                if (cycle > deadline) finish_fail("shots did not drain while the combiner waits");
+            end
+        endtask
+
+        static task automatic test_ring_freeze();
+            int taken;
+            int expected;
+            longint raised;
+
+            step = "floor held at 0 while the density of a 14-row stripe keeps arriving";
+            clear_flags();
+            load_scenario("ring");
+            program_config();
+            program_weights();
+            set_floor(0);
+            @(negedge core_clk);
+            density_stall_check = 1'b0;
+            source_pace = 2;
+            limit_epoch_active = 1'b0;
+            field_writes = 0;
+            field_count_active = 1'b1;
+            start_stripe(1);
+            hold_frozen(0, 6, 40000);
+
+            // each step frees one coarse row, which takes two density rows
+            for (int floor = 1; floor <= 4; floor++) begin
+                step = $sformatf("floor raised to %0d, coarse row %0d may be written", floor, floor + 7);
+                taken = density_taken;
+                set_floor(floor);
+                raised = cycle;
+                while (density_taken == taken) begin
+                    @(negedge core_clk);
+                    if (cycle > raised + 64) finish_fail($sformatf("density does not resume after the floor rose to %0d", floor));
+                end
+                @(negedge core_clk);
+                density_max_gap = 0;
+                $display("ring: floor %0d, density resumed %0d cycles after the floor rose", floor, cycle - 1 - raised);
+                hold_frozen(floor, floor + 6, 4000);
+                expected = (density_beats - taken < 256) ? density_beats - taken : 256;
+                if (density_taken - taken != expected) fail($sformatf("%0d beats taken after the floor rose to %0d, expected %0d", density_taken - taken, floor, expected));
+                if (density_max_gap != 8) fail($sformatf("density at up to %0d cycles per node after the floor rose to %0d, expected 8", density_max_gap, floor));
+            end
+
+            step = "floor follows the shots again, the last rows are written";
+            queue_node_row(5, 5);
+            for (int row = 11; row < scenario_height; row++) queue_node_row(row, row);
+            push_entry(floor_entry(127));
+            finish_stripe();
+            if (field_writes != 128 * scenario_height) fail($sformatf("%0d field nodes written in a stripe of %0d rows", field_writes, scenario_height));
+            @(negedge core_clk);
+            field_count_active = 1'b0;
+            source_pace = 0;
+            read_expect(REG_ORDER_COUNT, 32'd1);
+            read_expect(REG_STATUS, 32'h100);
+            clear_flags();
+            $display("ring: %0d field nodes written, %0d shots checked", field_writes, shots_delivered);
         endtask
 
         static task automatic test_order();
@@ -2129,7 +2289,7 @@ module fcc_tb;
         case (test_name)
             "workload": watchdog_limit = 100000;
             "stripes": watchdog_limit = 100000;
-            "edges": watchdog_limit = 200000;
+            "edges": watchdog_limit = 300000;
             "order": watchdog_limit = 250000;
             "backpressure": watchdog_limit = 150000;
             "registers": watchdog_limit = 100000;
@@ -2146,7 +2306,10 @@ module fcc_tb;
         case (test_name)
             "workload": stimulus::test_workload();
             "stripes": stimulus::test_stripes();
-            "edges": stimulus::test_edges();
+            "edges": begin
+                stimulus::test_edges();
+                stimulus::test_ring_freeze();
+            end
             "order": stimulus::test_order();
             "backpressure": stimulus::test_backpressure();
             "registers": stimulus::test_registers();

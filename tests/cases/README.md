@@ -35,3 +35,4 @@ the last column and row, below the origin, and with doses of 0, 32768 and 65535.
 | `deep` | 22 | 2, 3 | Gaussian | mixed | no | edges |
 | `probe` | 2 | 4, 5 | random, partial sums wrap | mixed | yes | registers, framing, order, reset sweeps |
 | `tall` | 128 | 1, 2 | Gaussian, density only in the last 16 density rows | mixed, tiles 224 to 255 | no | tall |
+| `ring` | 14 | 1, 2 | Gaussian | mixed | yes | edges, field ring held full by the floor |
