@@ -129,17 +129,62 @@ $(BUILD)/final.gds: $(call stamp,finish,$(FINISH_KEY))
 	! grep -q "WARN.*\(via\|VIA\)\|ERROR" $(BUILD)/logs/gds.log
 
 # hand-off views
-# One openroad session for each view, so that each timing model sees one corner.
-VIEWS := $(BUILD)/views
+# VIEWS_LAYOUT names the routed layout, so that another revision's layout gets
+# its own set of views beside it (make views VIEWS_LAYOUT=build/eco). One openroad
+# session for each view, so that each timing model sees one corner.
+VIEWS_LAYOUT ?= $(BUILD)
+VIEWS := $(VIEWS_LAYOUT)/views
+VIEW_CORNERS := slow typ fast
+VIEWS_INPUTS := $(addprefix $(VIEWS_LAYOUT)/,final.odb final.v final.gds $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef))
 
-.PHONY: views
+$(BUILD)/final.odb $(BUILD)/final.v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final_$(corner).spef): $(call stamp,finish,$(FINISH_KEY))
+	@test -f $@
 
-views: $(call stamp,finish,$(FINISH_KEY))
-	mkdir -p $(VIEWS)
-	set -o pipefail; for view in abstract slow typ fast; do \
-	    FCC_VIEW=$$view $(OPENROAD) -no_init -threads $(FCC_THREADS) -exit $(FLOW_DIR)/views.tcl 2>&1 \
-	        | tee $(BUILD)/logs/views_$$view.log || exit 1; \
+define pin_order_run
+FCC_PIN_ORDER_DB=$(VIEWS_LAYOUT)/final.odb FCC_PIN_ORDER_FILE=$(VIEWS)/fcc_pins.csv FCC_THREADS=$(FCC_THREADS) \
+	    timeout 300 $(OPENROAD) -no_init -exit $(FCC_ROOT)/scripts/pin_order.tcl
+endef
+
+.PHONY: views pin-order check-pin-order check-pin-order-bad
+
+views: $(VIEWS_INPUTS)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_LAYOUT)/logs
+	set -o pipefail; for view in abstract $(VIEW_CORNERS); do \
+	    FCC_BUILD=$(abspath $(VIEWS_LAYOUT)) FCC_VIEWS=$(abspath $(VIEWS)) FCC_VIEW=$$view \
+	        $(OPENROAD) -no_init -threads $(FCC_THREADS) -exit $(FLOW_DIR)/views.tcl 2>&1 \
+	        | tee $(VIEWS_LAYOUT)/logs/views_$$view.log || exit 1; \
 	done
-	cp $(BUILD)/final.v $(VIEWS)/fcc.v
+	$(pin_order_run)
+	cp $(VIEWS_LAYOUT)/final.gds $(VIEWS)/fcc.gds
+	cp $(VIEWS_LAYOUT)/final.v $(VIEWS)/fcc.v
 	cp $(FLOW_DIR)/fcc_func.sdc $(FLOW_DIR)/fcc_shift.sdc $(VIEWS)/
-	for corner in slow typ fast; do cp $(BUILD)/final_$$corner.spef $(VIEWS)/fcc_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS_LAYOUT)/final_$$corner.spef $(VIEWS)/fcc_$$corner.spef; done
+
+# pin order
+# One row for each pin shape of the routed layout, written into the views.
+pin-order: $(VIEWS_LAYOUT)/final.odb
+	mkdir -p $(VIEWS)
+	$(pin_order_run)
+
+# The check compares the LEF that make views wrote with the pin order file.
+PIN_ORDER_CHECK_DIR ?= build/checks/pin_order
+
+check-pin-order:
+	python3 $(FCC_ROOT)/scripts/check_pin_order.py $(VIEWS)/fcc.lef $(VIEWS)/fcc_pins.csv
+
+# A copy with one deflection pin moved by a track, one density pin put on Metal3
+# and scan_out[7] left out must fail on each of the three.
+check-pin-order-bad:
+	rm -rf $(PIN_ORDER_CHECK_DIR)
+	mkdir -p $(PIN_ORDER_CHECK_DIR)
+	awk -F, -v OFS=, '$$3 == "defl_in_data[5]" {$$8 = sprintf("%.3f", $$8 + 0.42)} \
+	    $$3 == "dens_tvalid" {$$6 = "Metal3"} $$3 != "scan_out[7]" {print}' \
+	    $(VIEWS)/fcc_pins.csv > $(PIN_ORDER_CHECK_DIR)/fcc_pins.csv
+	! python3 $(FCC_ROOT)/scripts/check_pin_order.py $(VIEWS)/fcc.lef $(PIN_ORDER_CHECK_DIR)/fcc_pins.csv \
+	    > $(PIN_ORDER_CHECK_DIR)/check.log
+	cat $(PIN_ORDER_CHECK_DIR)/check.log
+	grep -q "FAIL, defl_in_data\[5\] on Metal3 is at .* in the LEF, at .* in the pin order file" $(PIN_ORDER_CHECK_DIR)/check.log
+	grep -q "FAIL, dens_tvalid at .* is on Metal2 in the LEF, on Metal3 in the pin order file" $(PIN_ORDER_CHECK_DIR)/check.log
+	grep -q "FAIL, scan_out\[7\] is in the LEF but not in the pin order file" $(PIN_ORDER_CHECK_DIR)/check.log
+	grep -q "^CHECK_PIN_ORDER FAIL: " $(PIN_ORDER_CHECK_DIR)/check.log
