@@ -309,7 +309,6 @@ module fcc_shot_interpolator (
     );
 
     reg  [63:0] stage4_shot;
-    reg  [7:0]  stage4_fraction_x;
     reg  [7:0]  stage4_fraction_y;
     reg         stage4_in_order;
     reg  [63:0] stage5_shot;
@@ -322,7 +321,6 @@ module fcc_shot_interpolator (
 
     always @(posedge stage4_clock) begin
         stage4_shot <= stage3_shot;
-        stage4_fraction_x <= stage3_fraction_x;
         stage4_fraction_y <= stage3_fraction_y;
         stage4_in_order <= stage3_in_order;
     end
@@ -356,6 +354,9 @@ module fcc_shot_interpolator (
             wire        sign11 = (quantity != 0) & corner11[15];
             wire [15:0] unity = (quantity == 0) ? 16'h8000 : 16'h0000;
 
+            // Each quantity has its own copy of the x fraction, so that one
+            // register drives only its own pair of multiply-adds.
+            reg  [7:0]  stage4_fraction_x;
             reg  [16:0] stage4_upper_difference;
             reg  [16:0] stage4_lower_difference;
             reg  [15:0] stage4_upper_start;
@@ -367,6 +368,12 @@ module fcc_shot_interpolator (
             reg  [15:0] stage7_value;
 
             // x, first stage
+            // The copies are kept apart, since synthesis merges equal registers.
+            (* keep *)
+            always @(posedge stage4_clock) begin
+                stage4_fraction_x <= stage3_fraction_x;
+            end
+
             always @(posedge stage4_clock) begin
                 stage4_upper_difference <= {sign01, corner01} - {sign00, corner00};
                 stage4_lower_difference <= {sign11, corner11} - {sign10, corner10};
