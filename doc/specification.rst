@@ -575,6 +575,14 @@ utilisation and 2:1 aspect ratio, and is fixed from now on:
      - 51.85% (cells after one tie cell per constant pin and without
        synthesis buffers, 598,333 um2, and SRAMs over the core)
 
+The planned size at freeze is therefore 37,423 standard cells, at
+``ROW_TAPS`` = 7, the smallest tap count that the interface allows. It lies
+above the early estimate of about 31,000 cells for two reasons. The kit has no
+full-adder cell, so every adder and multiplier is built from XOR, AND-OR and
+majority gates, and the shot interpolator alone holds nine multiply-adds. The
+size check takes 62,000 cells as its planned size, twice the early estimate,
+because synthesis settings alone move the count by about half.
+
 After freeze, an RTL change needs a reason from a report, a review finding or
 a failing test, written in its commit. The floorplan stage keeps the outline
 and stops if a changed netlist moves the starting utilisation outside 51% to
@@ -583,15 +591,23 @@ and stops if a changed netlist moves the starting utilisation outside 51% to
 Floorplan
 ---------
 
-The macros stand in rows along the north and south edges and around two
-channels, with their pin edges facing the logic that uses them. Every signal
-pin of the kit's macros is on the lower long edge in the macro's own
-orientation, so a macro whose pins face north is mirrored (MX). Macros are at
-least 40 um apart.
+The floorplan follows the data flow. Density enters from the south into the
+row filter, the partial sums are accumulated in the south-west, the combiner
+weights each coarse node in a channel of its own in the north-west, and the
+interpolator reads the field banks in a channel in the north-east, with shots
+entering from the south and leaving to the north. Each unit's logic sits in one
+region at the pin edges of its own banks, and no unit is split by a macro row.
+Only planned buses cross a row of macros, through planned gaps.
+
+Every signal pin of the kit's macros is on the lower long edge in the macro's
+own orientation, so a macro whose pins face north is mirrored (MX). In every
+bank group the outer row faces inwards and the inner row faces back, so that
+all pins of a group face its unit's channel. Macros are at least 40 um apart
+and keep a 10 um halo free of cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 30 34
+   :widths: 16 24 30 30
 
    * - Region
      - Macros
@@ -599,27 +615,91 @@ least 40 um apart.
      - Logic
    * - South-west
      - Four partial-sum banks, 2 by 2
-     - Lower pair flush with the south edge, MX, pins north. Upper pair R0,
-       pins south. A channel of about 200 um between the pairs.
-     - The four accumulator loops in the channel. The row filter east of the
-       block, next to the density pins.
+     - Lower pair flush with the south edge, MX. Upper pair R0. A 200 um
+       channel between the pairs.
+     - The four accumulator loops in the channel, under a 50% density cap
+       that keeps room for the planned change.
    * - North-west
      - Two weight banks
-     - Upper bank flush with the north edge, R0, pins south. Lower bank MX,
-       pins north.
-     - The field combiner in the channel between them.
+     - Upper bank R0 just below the deflection band, lower bank MX 40 um above
+       the partial-sum block. A 161 um channel between them.
+     - The field combiner.
    * - North-east
      - Four field banks, 2 by 2
-     - Arranged as the weight banks, continuing their channel. A gap of about
-       120 um between the two bank columns.
-     - The shot interpolator in the channel. The gap carries shots in from
-       the south and shots out to the north edge.
-   * - Centre
+     - Upper pair R0 just below the deflection band, lower pair MX. A 441 um
+       channel between the pairs, and a 120 um gap between the two bank
+       columns.
+     - The shot interpolator.
+   * - South-east
      - None
-     - A horizontal band free of macros between the lower and upper macro
-       rows.
-     - The deflection bus on Metal3 and Metal5, with its first register stage
-       in the west third and its second in the east third.
+     - Below the lower field banks and east of the partial-sum block.
+     - The density ingest next to the density pins, and the register file
+       next to the AXI4-Lite pins.
+   * - Corridor
+     - None
+     - Between the partial-sum and weight banks and the field banks, 126 to
+       215 um wide.
+     - The coarse nodes from the accumulator to the combiner, and the
+       combiner's writes to the field banks.
+   * - North band
+     - None
+     - Along the north edge, 131 um high, free of macros.
+     - The deflection bus on Metal3, with its first register stage in the west
+       third and its second in the east third.
+
+The buses that cross a macro row are the shots (in from the south through the
+gap between the lower field banks, out to the north through the gap between
+the upper ones), the deflection bus (along the north band, crossed only by
+the outgoing shots), the coarse nodes and field writes (through the corridor),
+and AXI4-Lite from the south to the register file's stripe settings beside the
+interpolator. Global placement packs the band and the mouths between
+neighbouring banks with logic, so they are soft-blocked, and the deflection
+registers are placed into the band after global placement.
+
+The channel sizes follow from each unit's cell area at synthesis and the row
+area of its region. A region's density stays near 50% at synthesis, which
+leaves room for the tree, repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Region
+     - Unit
+     - Cells at synthesis (um2)
+     - Rows (um2)
+     - Density
+   * - Accumulator channel
+     - column accumulator
+     - 76,072
+     - 157,063
+     - 48%
+   * - Combiner channel
+     - field combiner
+     - 68,022
+     - 135,577
+     - 50%
+   * - Interpolator channel
+     - shot interpolator
+     - 249,700
+     - 550,705
+     - 45%
+   * - South-east region
+     - density ingest and register file
+     - 164,817
+     - 481,017
+     - 34%
+   * - North band
+     - deflection pipe
+     - 12,708
+     - 272,031
+     - 5%
+
+The corridor (94,843 um2 of rows) holds the bus buffers. The band's height is
+set by the 129 deflection pins two Metal3 tracks apart (108 um) and the halo
+of the banks below it. The combiner's channel is what is left between the
+partial-sum block and the band. The interpolator's channel is the largest
+that leaves the south-east region near its own density.
 
 .. list-table::
    :header-rows: 1
@@ -628,20 +708,21 @@ least 40 um apart.
    * - Edge
      - Pins
    * - West
-     - ``defl_in_data``, ``defl_in_valid``, within the band
+     - ``defl_in_data``, ``defl_in_valid``, within the north band
    * - East
      - ``defl_out_data``, ``defl_out_valid``, bit *i* at the height of input
        bit *i*
    * - South
-     - Density, shots in with the row sidebands, AXI4-Lite, clocks, resets and
-       test
+     - Density east of the partial-sum block, clocks, resets and test in the
+       middle, shots in with the row sidebands below the gap between the field
+       bank columns, AXI4-Lite to the east
    * - North
-     - Shots out
+     - Shots out, above the gap between the field bank columns
 
 Signals are routed on Metal1 to Metal5. The power grid uses Metal5 over the
 macros and TopMetal1 over the whole core, and TopMetal2 belongs to the chip.
 Because the macros block Metal1 to Metal4, signals cross them only on Metal5.
-The deflection bus therefore has its own band, and the shot links use the gap
+The deflection bus therefore has its own band, and the shot links use the gaps
 between the field bank columns.
 
 Power grid

@@ -25,8 +25,11 @@ set macro_spacing 40.0
 set accumulator_channel 200.0
 set shot_gap 120.0
 set macro_halo 10.0
+set deflection_band 120.0
 set minimum_band 120.0
-set minimum_north_channel 120.0
+set minimum_combiner_channel 140.0
+set interpolator_channel 440.0
+set minimum_corridor 100.0
 # Placement density cap over the accumulator channel, which keeps room for the
 # saturation change of about 40 cells per loop beside the partial-sum banks.
 set accumulator_channel_density 50

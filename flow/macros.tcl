@@ -69,27 +69,28 @@ place_bank [lindex $partial_sum_banks 3] $sum_right_x $sum_upper_y R0
 set south_block_top [expr {$sum_upper_y + $sum_height}]
 
 # weight and field banks
-# Both stand along the north edge, one row flush with it facing down and one
-# below it facing up. The channel between the rows holds the combiner in the west
-# and the interpolator in the east. The rest of the height is shared between that
-# channel and the band for the deflection bus.
+# The deflection band runs along the north edge, and both groups stand below it
+# in two rows each: the upper row faces down and the lower row faces up, so that
+# every bank's pins face its unit's channel. The weight banks hold the combiner
+# between them and sit just above the partial-sum block. The field banks hold
+# the interpolator in a taller channel of their own, and the region below them
+# is left to the density ingest and the register file.
 set weight_banks [unit_macros u_field_combiner RM_IHPSG13_1P_256x64_c2_bm_bist 2]
 set field_banks [unit_macros u_shot_interpolator RM_IHPSG13_1P_256x48_c2_bm_bist 4]
 lassign [macro_size RM_IHPSG13_1P_256x64_c2_bm_bist] weight_width weight_height
 lassign [macro_size RM_IHPSG13_1P_256x48_c2_bm_bist] field_width field_height
 
-set north_upper_y [snap_y [expr {$core_top - $weight_height}]]
-set free_height [expr {$north_upper_y - $weight_height - $south_block_top}]
-set north_channel [expr {ceil($free_height / 2 / $row_height) * $row_height}]
-set north_lower_y [snap_y [expr {$north_upper_y - $north_channel - $weight_height}]]
-set band_height [expr {$north_lower_y - $south_block_top}]
-if {$band_height < $minimum_band || $north_channel < $minimum_north_channel} {
-    error [format "macros: band %.1f um and north channel %.1f um, below the plan's %.0f and %.0f" \
-        $band_height $north_channel $minimum_band $minimum_north_channel]
+set north_upper_y [snap_y [expr {$core_top - $deflection_band - $macro_halo - $weight_height}]]
+set weight_lower_y [snap_y_up [expr {$south_block_top + $macro_spacing}]]
+set combiner_channel [expr {$north_upper_y - $weight_lower_y - $weight_height}]
+set field_lower_y [snap_y [expr {$north_upper_y - $interpolator_channel - $field_height}]]
+set band_height [expr {$core_top - $north_upper_y - $weight_height}]
+if {$combiner_channel < $minimum_combiner_channel} {
+    error [format "macros: combiner channel %.1f um, below the plan's %.0f" $combiner_channel $minimum_combiner_channel]
 }
 
 place_bank [lindex $weight_banks 0] $core_left $north_upper_y R0
-place_bank [lindex $weight_banks 1] $core_left $north_lower_y MX
+place_bank [lindex $weight_banks 1] $core_left $weight_lower_y MX
 
 # A gap between the two field bank columns carries the shots from the south edge to
 # the north edge.
@@ -97,15 +98,18 @@ set field_right_x [snap_x [expr {$core_right - $field_width}]]
 set field_left_x [snap_x [expr {$field_right_x - $shot_gap - $field_width}]]
 place_bank [lindex $field_banks 0] $field_left_x $north_upper_y R0
 place_bank [lindex $field_banks 1] $field_right_x $north_upper_y R0
-place_bank [lindex $field_banks 2] $field_left_x $north_lower_y MX
-place_bank [lindex $field_banks 3] $field_right_x $north_lower_y MX
+place_bank [lindex $field_banks 2] $field_left_x $field_lower_y MX
+place_bank [lindex $field_banks 3] $field_right_x $field_lower_y MX
 
 set weight_to_field [expr {$field_left_x - $core_left - $weight_width}]
-if {$weight_to_field < $macro_spacing} {
-    error [format "macros: weight and field banks only %.1f um apart" $weight_to_field]
+set sum_to_field [expr {$field_left_x - $sum_right_x - $sum_width}]
+if {min($weight_to_field, $sum_to_field) < $minimum_corridor} {
+    error [format "macros: the corridor beside the field banks is only %.1f um wide" [expr {min($weight_to_field, $sum_to_field)}]]
 }
-puts [format "macros: band %.2f um, north channel %.2f um, weight to field banks %.2f um" \
-    $band_height $north_channel $weight_to_field]
+puts [format "macros: band %.2f um, combiner channel %.2f um, interpolator channel %.2f um, south-east region %.2f um" \
+    $band_height $combiner_channel [expr {$north_upper_y - $field_lower_y - $field_height}] [expr {$field_lower_y - $core_bottom}]]
+puts [format "macros: corridor %.2f um beside the weight banks, %.2f um beside the partial-sum banks" \
+    $weight_to_field $sum_to_field]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -133,16 +137,20 @@ foreach inst [$block getInsts] {
 hard_blockage [expr {$core_left + $sum_width}] $core_bottom $sum_right_x [expr {$core_bottom + $sum_height}]
 hard_blockage [expr {$core_left + $sum_width}] $sum_upper_y $sum_right_x $south_block_top
 
+# The strip between the partial-sum block and the lower weight bank faces no pins
+# on either side, so it holds no cells.
+hard_blockage $core_left $south_block_top [expr {$core_left + $weight_width + $macro_halo}] $weight_lower_y
+
 # rows under the macros
 # Rows are cut under every macro and its halo, so that no Metal1 rail of the grid
 # runs over a bank and touches its own Metal1.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The gaps between banks that stand side by side in the north rows are the mouths
-# of the north channel, and the shots pass through the gap between the field
-# bank columns. Global placement crams them with logic, so they are soft blocked.
+# The gaps between banks that stand side by side in one row are the mouths of
+# the channels, and the shots pass through the gaps between the field bank
+# columns. Global placement crams them with logic, so they are soft blocked.
 # Repair buffers may still go there.
-foreach row_y [list $north_upper_y $north_lower_y] {
+foreach row_y [list $north_upper_y $field_lower_y] {
     set row {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && abs([microns [[$inst getBBox] yMin]] - $row_y) < 1e-6} {
@@ -158,6 +166,14 @@ foreach row_y [list $north_upper_y $north_lower_y] {
         $mouth setSoft
     }
 }
+
+# Global placement fills the deflection band above the upper field banks with
+# the interpolator's output queue, whose shots then leave through the band. The
+# band is soft blocked as well, and the deflection registers are placed into it
+# after global placement.
+set band_blockage [odb::dbBlockage_create $block [dbu $core_left] [dbu [expr {$core_top - $band_height + $macro_halo}]] \
+    [dbu $core_right] [dbu $core_top]]
+$band_blockage setSoft
 
 # The accumulator loops get a density cap over their channel. Only global
 # placement honours it; the placement stage lifts it before legalisation.

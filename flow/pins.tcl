@@ -62,20 +62,17 @@ proc centred_row {names edge centre_x} {
 
 # deflection bus
 # Bit i enters on the west edge and leaves on the east edge at the same height,
-# inside the band between the south-west banks and the north banks.
+# inside the band between the north banks and the north edge.
 set band_bottom 0.0
-foreach box [unit_macro_boxes u_column_accumulator] {
+foreach box [concat [unit_macro_boxes u_field_combiner] [unit_macro_boxes u_shot_interpolator]] {
     set band_bottom [expr {max($band_bottom, [lindex $box 3])}]
 }
-set band_top $die_height
-foreach box [concat [unit_macro_boxes u_field_combiner] [unit_macro_boxes u_shot_interpolator]] {
-    set band_top [expr {min($band_top, [lindex $box 1])}]
-}
+set band_top [microns [$core yMax]]
 set deflection_in [ports {defl_in_data[*] defl_in_valid}]
 set deflection_out [ports {defl_out_data[*] defl_out_valid}]
 set span [expr {([llength $deflection_in] - 1) * $horizontal_pitch}]
 set first_y [expr {round((($band_bottom + $band_top) / 2 - $span / 2) / 0.42) * 0.42}]
-if {$first_y < $band_bottom + $macro_halo || $first_y + $span > $band_top - $macro_halo} {
+if {$first_y < $band_bottom + $macro_halo || $first_y + $span > $band_top} {
     error [format "pins: the deflection pins need %.1f um, the band is %.1f to %.1f um" $span $band_bottom $band_top]
 }
 set y $first_y

@@ -4,6 +4,19 @@ set placed_db [expr {[info exists ::env(FCC_CHECK_DB)] ? $::env(FCC_CHECK_DB) : 
 set start_db [expr {[info exists ::env(FCC_CHECK_START_DB)] ? $::env(FCC_CHECK_START_DB) : "$build/floorplan.odb"}]
 set fault [expr {[info exists ::env(FCC_FLOORPLAN_FAULT)] ? $::env(FCC_FLOORPLAN_FAULT) : ""}]
 set problems {}
+# Share of a unit's cell area, in percent, that may stand outside its planned
+# regions. The registers and buffers at the ends of planned buses stand outside:
+# the combiner's node registers beside the accumulator and its write data at the
+# lower field banks, the register file's stripe settings beside the
+# interpolator, and the interpolator's output queue in the gap above it.
+set region_spill_limits {
+    u_column_accumulator 5
+    u_density_ingest 5
+    u_register_file 15
+    u_field_combiner 25
+    u_shot_interpolator 10
+    u_deflection_pipe 10
+}
 
 proc fail {message} {
     lappend ::problems $message
@@ -90,15 +103,18 @@ proc check_macros {} {
             continue
         }
 
-        # The group stands in its corner of the core: flush with both of its edges,
-        # within one site or one row, and centred in that quarter.
+        # The group stands in its corner of the core, centred in that quarter. It is
+        # flush with its west or east edge and with the south edge, within one site
+        # or one row. A north group stands just below the deflection band instead.
         set boxes [lmap inst $insts {box_um [$inst getBBox]}]
         set gx1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
         set gy1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
         set gx2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
         set gy2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
         set flush_x [expr {$side_x eq "west" ? $gx1 - $cx1 < $::site_width : $cx2 - $gx2 < $::site_width}]
-        set flush_y [expr {$side_y eq "south" ? $gy1 - $cy1 < $::row_height : $cy2 - $gy2 < $::row_height}]
+        set band [expr {$::deflection_band + $::macro_halo}]
+        set flush_y [expr {$side_y eq "south" ? $gy1 - $cy1 < $::row_height : \
+            $cy2 - $gy2 >= $band - 1e-6 && $cy2 - $gy2 < $band + $::row_height}]
         set centre_x [expr {($gx1 + $gx2) / 2 < $middle_x ? "west" : "east"}]
         set centre_y [expr {($gy1 + $gy2) / 2 < $middle_y ? "south" : "north"}]
         if {!$flush_x || !$flush_y || $centre_x ne $side_x || $centre_y ne $side_y} {
@@ -119,9 +135,9 @@ proc check_macros {} {
                 fail "$name at ($x1, $y1) is off the site and row grid"
             }
 
-            # The pins are on the bottom edge in R0: a bank on the outer edge faces
-            # inwards, and the bank inside it faces back towards it.
-            set outer [expr {$side_y eq "south" ? $y1 - $cy1 < $::row_height : $cy2 - $y2 < $::row_height}]
+            # The pins are on the bottom edge in R0: a bank in the group's outer row
+            # faces inwards, and the bank inside it faces back towards it.
+            set outer [expr {$side_y eq "south" ? abs($y1 - $gy1) < 1e-6 : abs($y2 - $gy2) < 1e-6}]
             set wanted [expr {($side_y eq "south") == $outer ? "MX" : "R0"}]
             if {$orientation ne $wanted} {
                 fail "$name is $orientation, planned $wanted"
@@ -257,13 +273,10 @@ proc planned_edge {name} {
 proc check_pins {} {
     lassign [box_um [$::block getDieArea]] dx1 dy1 dx2 dy2
     set band_bottom 0.0
-    set band_top $dy2
-    foreach inst [unit_macros u_column_accumulator RM_IHPSG13_1P_512x32_c2_bm_bist] {
-        set band_bottom [expr {max($band_bottom, [lindex [box_um [$inst getBBox]] 3])}]
-    }
+    set band_top [lindex [box_um [$::block getCoreArea]] 3]
     foreach inst [concat [unit_macros u_field_combiner RM_IHPSG13_1P_256x64_c2_bm_bist] \
         [unit_macros u_shot_interpolator RM_IHPSG13_1P_256x48_c2_bm_bist]] {
-        set band_top [expr {min($band_top, [lindex [box_um [$inst getBBox]] 1])}]
+        set band_bottom [expr {max($band_bottom, [lindex [box_um [$inst getBBox]] 3] + $::macro_halo)}]
     }
 
     set wrong 0
@@ -319,6 +332,125 @@ proc check_pins {} {
     }
     if {!$wrong} {
         note "every port on its planned edge and layer, deflection bits level west to east"
+    }
+}
+
+# unit regions
+# Each unit's cells must sit in the region at the pin edges of its own banks, so
+# that no unit straddles a macro row. The regions follow from the macros: the
+# accumulator channel, the combiner channel between the weight banks, the
+# interpolator channel between the field banks, the south-east region below the
+# field banks, the corridor west of the field banks that joins them, and the
+# deflection band along the north edge.
+proc macro_box {unit master index} {
+    set named [lsort -dictionary -index 0 [lmap inst [unit_macros $unit $master] {list [$inst getName] $inst}]]
+    return [box_um [[lindex $named $index 1] getBBox]]
+}
+
+proc inside {box x y} {
+    lassign $box x1 y1 x2 y2
+    return [expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}]
+}
+
+proc row_area {box} {
+    lassign $box bx1 by1 bx2 by2
+    set total 0.0
+    foreach row [$::block getRows] {
+        lassign [box_um [$row getBBox]] x1 y1 x2 y2
+        set width [expr {min($bx2, $x2) - max($bx1, $x1)}]
+        set height [expr {min($by2, $y2) - max($by1, $y1)}]
+        if {$width > 0 && $height > 0} {
+            set total [expr {$total + $width * $height}]
+        }
+    }
+    return $total
+}
+
+proc check_unit_regions {} {
+    lassign [box_um [$::block getCoreArea]] cx1 cy1 cx2 cy2
+    set halo $::macro_halo
+    set sum_master RM_IHPSG13_1P_512x32_c2_bm_bist
+    set weight_master RM_IHPSG13_1P_256x64_c2_bm_bist
+    set field_master RM_IHPSG13_1P_256x48_c2_bm_bist
+    if {[llength [unit_macros u_column_accumulator $sum_master]] != 4 || [llength [unit_macros u_field_combiner $weight_master]] != 2
+        || [llength [unit_macros u_shot_interpolator $field_master]] != 4} {
+        fail "unit regions: the banks are not all there"
+        return
+    }
+    set sum_lower [macro_box u_column_accumulator $sum_master 1]
+    set sum_upper [macro_box u_column_accumulator $sum_master 3]
+    set weight_upper [macro_box u_field_combiner $weight_master 0]
+    set weight_lower [macro_box u_field_combiner $weight_master 1]
+    set field_upper [macro_box u_shot_interpolator $field_master 0]
+    set field_lower [macro_box u_shot_interpolator $field_master 2]
+
+    set sum_right [expr {[lindex $sum_upper 2] + $halo}]
+    set field_left [expr {[lindex $field_lower 0] - $halo}]
+    set regions [dict create \
+        accumulator [list $cx1 [expr {[lindex $sum_lower 3] + $halo}] $sum_right [expr {[lindex $sum_upper 1] - $halo}]] \
+        combiner [list $cx1 [expr {[lindex $weight_lower 3] + $halo}] $field_left [expr {[lindex $weight_upper 1] - $halo}]] \
+        interpolator [list $field_left [expr {[lindex $field_lower 3] + $halo}] $cx2 [expr {[lindex $field_upper 1] - $halo}]] \
+        south_east [list $sum_right $cy1 $cx2 [expr {[lindex $field_lower 1] - $halo}]] \
+        corridor [list $sum_right $cy1 $field_left [expr {[lindex $weight_upper 1] - $halo}]] \
+        band [list $cx1 [expr {[lindex $field_upper 3] + $halo}] $cx2 $cy2]]
+    set planned {
+        u_column_accumulator {accumulator south_east corridor}
+        u_density_ingest {south_east corridor}
+        u_register_file {south_east corridor}
+        u_field_combiner {combiner corridor}
+        u_shot_interpolator {interpolator corridor}
+        u_deflection_pipe {band}
+    }
+
+    set totals [dict create]
+    set outside [dict create]
+    set worst_cell [dict create]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set unit [lindex [split [$inst getName] /] 0]
+        if {![dict exists $planned $unit]} continue
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        set x [expr {($x1 + $x2) / 2}]
+        set y [expr {($y1 + $y2) / 2}]
+        set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+        dict set totals $unit [expr {([dict exists $totals $unit] ? [dict get $totals $unit] : 0.0) + $area}]
+        set home 0
+        foreach region [dict get $planned $unit] {
+            if {[inside [dict get $regions $region] $x $y]} {
+                set home 1
+                break
+            }
+        }
+        if {!$home} {
+            dict set outside $unit [expr {([dict exists $outside $unit] ? [dict get $outside $unit] : 0.0) + $area}]
+            if {![dict exists $worst_cell $unit]} {
+                dict set worst_cell $unit [format "%s at (%.0f, %.0f)" [$inst getName] $x $y]
+            }
+        }
+    }
+
+    dict for {region box} $regions {
+        note [format "region %-12s (%.0f %.0f) to (%.0f %.0f), %.0f um2 of rows" $region {*}$box [row_area $box]]
+    }
+    set wrong 0
+    dict for {unit homes} $planned {
+        if {![dict exists $totals $unit]} {
+            fail "unit regions: $unit has no placed cells"
+            incr wrong
+            continue
+        }
+        set total [dict get $totals $unit]
+        set away [expr {[dict exists $outside $unit] ? [dict get $outside $unit] : 0.0}]
+        set share [expr {100 * $away / $total}]
+        set limit [dict get $::region_spill_limits $unit]
+        set line [format "%-22s %8.0f um2 of cells, %5.1f%% outside %s (at most %d%%)" $unit $total $share [join $homes { and }] $limit]
+        if {$share > $limit} {
+            fail "$line, such as [dict get $worst_cell $unit]"
+            incr wrong
+        } else {
+            note $line
+        }
     }
 }
 
@@ -582,6 +714,7 @@ if {[catch {
     check_keepouts
     check_rows
     check_pins
+    check_unit_regions
     check_layers
     check_scan
 } message]} {
