@@ -107,3 +107,27 @@ picture:
 	mkdir -p build/picture $(dir $(LAYOUT_PNG))
 	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CSV=build/picture/layout.csv openroad -exit -no_init scripts/layout_dump.tcl
 	$(PYTHON) scripts/layout_picture.py build/picture/layout.csv $(LAYOUT_PNG)
+
+# functional ECO
+# The frozen RTL stays in rtl/. The ECO revision is the patch in eco/, applied to a
+# copy, and is synthesised from that copy into the ECO layout's folder.
+ECO_SOURCES := build/eco/src
+ECO_PATCH := eco/saturation.patch
+ECO_CONFIG := signoff/fcc_eco.toml
+
+.PHONY: eco-sources eco-synth eco-test
+
+# The copy is patched beside its place and moved there only when every hunk applies,
+# so that a failed patch leaves no unpatched sources behind for the ECO's runs.
+eco-sources:
+	rm -rf $(ECO_SOURCES) $(ECO_SOURCES).new
+	mkdir -p $(ECO_SOURCES).new
+	cp -r rtl $(ECO_SOURCES).new/rtl
+	patch -d $(ECO_SOURCES).new -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	mv $(ECO_SOURCES).new $(ECO_SOURCES)
+
+eco-synth: eco-sources
+	$(MAKE) synth BUILD=build/eco/fcc FCC_SOURCE_ROOT=$(CURDIR)/$(ECO_SOURCES)
+
+eco-test: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff/eco-test

@@ -60,7 +60,8 @@
       "+test=ctrl_reset +seed=4",
       "+test=both_resets +seed=5",
       "+test=framing",
-      "+test=tall"
+      "+test=tall",
+      "+test=overflow +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

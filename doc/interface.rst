@@ -237,14 +237,15 @@ synchronously. The clocks must run during reset.
      - Ends the stripe (``BUSY`` low), empties the density path and the shot
        pipeline (shots inside are lost, an offered ``shot_out_data`` word is
        withdrawn), clears the shadow registers, ``ORDER_COUNT`` and the
-       ``ORDER_ERROR``, ``FRAMING_ERROR`` and ``START_ERROR`` flags, and drops
-       ``shot_in_row_limit_valid``. Control registers and the weight and
-       field bank contents are kept.
+       ``ORDER_ERROR``, ``FRAMING_ERROR``, ``START_ERROR`` and (ECO revision)
+       ``OVERFLOW`` flags, and drops ``shot_in_row_limit_valid``. Control
+       registers and the weight and field bank contents are kept.
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles
      - Returns every control register to its reset value and abandons an AXI
        transaction in progress. A stripe in progress continues with its
-       shadow registers, and the status flags are kept.
+       shadow registers, and the status flags, ``OVERFLOW`` included, are
+       kept.
 
 If ``core_rst_n`` is low at edges *n* to *n* + *L* - 1 (*L* >= 4) and high at
 edge *n* + *L*, then ``dens_tready``, ``shot_in_ready``, ``shot_out_valid``
@@ -298,7 +299,8 @@ Registers
      - R, W1C
      - Bit 0 ``BUSY`` (R). Bit 1 ``CORE_RESET`` (R). Bit 8 ``ORDER_ERROR``,
        bit 9 ``FRAMING_ERROR``, bit 10 ``START_ERROR`` (sticky, write 1 to
-       clear). Bit 11 is reserved for an overflow flag and reads zero.
+       clear). Bit 11: reserved in the base revision, ``OVERFLOW`` (sticky,
+       write 1 to clear) in the ECO revision (see Revisions).
    * - 0x008
      - ``ORDER_COUNT``
      - R
@@ -419,6 +421,9 @@ Where requests meet
      - The write is taken first.
    * - Flag set and flag clear in one cycle
      - The flag stays set.
+   * - Partial sum above 2^24 - 1
+     - Base revision: wraps. ECO revision: held at 2^24 - 1,
+       ``OVERFLOW`` set.
    * - Start while ``BUSY``
      - Ignored, ``START_ERROR`` set.
    * - Shot outside [``floor``, limit], or before the limit is valid
@@ -429,3 +434,60 @@ Where requests meet
      - OKAY or SLVERR; the word holds its old or its new value.
    * - Control reset during a stripe
      - The stripe continues with its shadow registers.
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same ports, pins, clocks,
+resets and register addresses. The base revision is the RTL frozen at commit
+a901e35. The ECO revision differs from it only in the partial sums and in bit
+11 of ``STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Behaviour
+     - Base revision
+     - ECO revision
+   * - Partial sum *S* above 2^24 - 1
+     - Wraps modulo 2^24
+     - Held at 2^24 - 1 (0xFFFFFF)
+   * - ``STATUS`` bit 11
+     - Reserved: reads zero, writes have no effect
+     - ``OVERFLOW``: sticky, write 1 to clear
+
+The arithmetic of both revisions is given in the specification, under Column
+pass. Stripes whose partial sums all stay below 2^24 give the same
+corrected shots in both revisions.
+
+Overflow flag
+~~~~~~~~~~~~~
+
+``OVERFLOW`` is set when any partial sum of a stripe, in any basis, coarse
+row or column, would exceed 2^24 - 1. It is set at the ``core_clk``
+edge that writes the limited sum into its bank or emits it as a coarse node.
+That edge comes no later than the emission of the coarse node, so the flag is
+set before ``BUSY`` falls at the end of the stripe. While ``BUSY`` is high,
+a read of ``STATUS`` can find the flag of that stripe set or not yet set.
+
+The flag is cleared only by a write to ``STATUS`` with bit 11 set, or by a
+core reset. A stripe start leaves it unchanged. The clear acts at the next
+``core_clk`` edge after the ``ctrl_clk`` edge that takes the write, and a
+limited sum written or emitted at that same edge leaves the flag set, so no
+overflow is lost. Bits 8 to 11 clear independently: a write of 0x800 leaves
+``ORDER_ERROR``, ``FRAMING_ERROR`` and ``START_ERROR`` unchanged, and a write
+of 0x700 leaves ``OVERFLOW`` unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Reset
+     - ``OVERFLOW``
+   * - ``core_rst_n`` alone
+     - Cleared. While the core domain is in reset, ``STATUS`` reads 0x2.
+   * - ``ctrl_rst_n`` alone
+     - Kept, including a flag set during the control reset.
+   * - Both together
+     - Cleared.

@@ -53,7 +53,10 @@ density row *i* contributes to coarse row *j* the term
     *t* = (*r*\ [*b*][*i*][*c*] *h*\ [*b*][\|*i* - 2*j*\|]) >> 8,  for \|*i* - 2*j*\| <= 4 and 0 <= *i* < 2H,
 
 which fits in 24 bits. The partial sum *S*\ [*b*][*j*][*c*] is the sum of its
-terms modulo 2^24 (the sum wraps).
+terms. In the base revision it is taken modulo 2^24 (the sum wraps). In the
+ECO revision it is min(sum, 2^24 - 1): every add saturates at 2^24 - 1, and
+because no term is negative this equals the limited total in any order of
+the terms (see Revisions).
 
 Field combination
 ~~~~~~~~~~~~~~~~~
@@ -211,7 +214,9 @@ Within a node interval the read-modify-writes go in order of increasing
 coarse row, read at cycles 0, 1, 4 and 5 and written two cycles after their
 read (cycles 2, 3, 6 and 7). Read data is registered beside the bank, and the
 next cycle adds the term and selects between the sum and the first term of a
-new row at the bank's data pins. The four addresses of one node differ in
+new row at the bank's data pins. In the ECO revision the add is 25 bits wide
+and its carry sets all 24 sum bits ahead of the select, so the limited sum
+is both written back and emitted. The four addresses of one node differ in
 slot, and consecutive nodes differ in column, so no read hits an address
 whose write is pending. An assertion in the unit checks this in every
 simulation.
@@ -497,8 +502,8 @@ Arithmetic widths
      - 36 bits signed
 
 The 4 bits of headroom hold for normalised kernels only. Larger coefficients
-can overflow a partial sum, which wraps in this revision (see Provision for
-the planned change).
+can overflow a partial sum, which wraps in the base revision and is held at
+2^24 - 1 in the ECO revision (see Revisions).
 
 Outline
 ~~~~~~~
@@ -735,17 +740,124 @@ and cross the macros' vertical Metal4 supply pins ``VDD!``, ``VDDARRAY!`` and
 is left to signals, and the rails reach TopMetal1 through via stacks.
 TopMetal2 is not used by the block.
 
-Provision for the planned change
---------------------------------
+Revisions
+---------
 
-One functional change is planned after netlist freeze. Partial sums will
-saturate instead of wrapping, and a sticky overflow flag will be added to the
-status register. It is about 140 gates and one flop beside the partial-sum
-banks, made on the routed database with the clock tree, macro placement and
-base placement frozen, and with at most 300 cells added or moved. The base
-revision provides for it as follows:
+The block is delivered in two revisions. The base revision is the RTL frozen
+at commit a901e35, in ``rtl/``. The ECO revision is a functional change made
+after netlist freeze: partial sums saturate instead of wrapping, and a sticky
+overflow flag takes the reserved bit 11 of ``STATUS``. Ports, clocks, resets,
+register addresses and every other behaviour are the same. What software sees
+of each revision is given in the interface chapter, under Revisions.
 
-- ``STATUS`` bit 11 is reserved for the flag and reads zero.
+The frozen RTL stays as it is, so that the base layout can always be rebuilt.
+The ECO's RTL change is the patch ``eco/saturation.patch``, which
+``make eco-sources`` applies to a copy of ``rtl/`` in ``build/eco/src/``.
+``design_eco.json`` names that copy and defines ``FCC_ECO`` for the
+testbench, and ``signoff/fcc_eco.toml`` signs the ECO revision off with the
+same limits as the base.
+
+ECO logic
+~~~~~~~~~
+
+Each of the four accumulator loops adds the read word and the term in 25
+bits. The carry sets the 24 sum bits to ones in front of the select at the
+bank's data pins, and the same limited sum feeds the coarse-sum register. The
+loop's path from the read register through the add and the select to the
+macro pins therefore gains one gate and the carry's fan-out to 24 bits, and
+must still close in one core cycle. A sum counts as an overflow only in a
+cycle in which it is written back (a write that is not a first term) or
+emitted, because in other cycles the read register can hold a stale word.
+
+The flag is one flop in the column accumulator, beside the loops, on the
+ungated ``core_clk`` and reset by the core reset. Its next state is set or
+(flag and not clear), so a set wins over a clear in the same cycle. The clear
+is a fourth bit of the command word that already carries the clears of the
+other sticky flags from the control domain, and is taken by the core once per
+command in the same way. The control domain reads the flag directly, as it
+reads the other status flags, over the synchronous crossing described under
+Clocks. The flag holds until it is cleared, well over the two core cycles
+that the control domain needs to sample it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal (ECO revision)
+     - Rule
+   * - ``overflow_flag``
+     - ``STATUS.OVERFLOW``, from the column accumulator to the register file.
+   * - ``overflow_clear``
+     - One-cycle pulse in the core domain when a write to ``STATUS`` with bit
+       11 set takes effect.
+
+The ECO therefore adds two flops, the flag in the core domain and the clear
+bit of the command word in the control domain, where the requirements
+estimated one. Write-one-to-clear needs the second, because the clear must
+cross with the command like the clears of the other flags.
+
+ECO size
+~~~~~~~~
+
+Synthesis of each revision with the flow's synthesis stage gives these
+standard-cell counts, each unit's without its clock gates and SRAM wrappers,
+and the total without the SRAMs. The flow maps each unit afresh, so the
+differences of whole units include remapping of unchanged logic, such as the
+shot interpolator, whose RTL is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Unit
+     - Base
+     - ECO
+     - Difference
+     - Flops added
+   * - ``fcc_column_accumulator``
+     - 5,502
+     - 5,822
+     - +320
+     - 1
+   * - ``fcc_register_file``
+     - 3,662
+     - 3,795
+     - +133
+     - 1
+   * - ``fcc_shot_interpolator``
+     - 16,180
+     - 16,143
+     - -37
+     - 0
+   * - Other units, wrappers and clock gates
+     - 12,079
+     - 12,079
+     - 0
+     - 0
+   * - Total
+     - 37,423
+     - 37,839
+     - +416
+     - 2
+
+Mapped alone by Yosys and ABC with the slow library and an 8.7 ns delay
+target, the changed logic is 48 cells more per loop than the base loop's add
+and select (192 for four), 7 cells for the flag with its flop, and 6 cells for
+the clear bit with its flop and the read of bit 11, about 205 in all. On the
+routed database the change needs fewer, because the base adders stay in place
+and only gain a carry and one OR per sum bit. That estimate is about 26 cells
+per loop and about 120 in all, before hold buffers and tie cells. The limit
+is 300 cells added or moved.
+
+Frozen for the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO is made on the routed database of the base revision, with the clock
+tree, the macro placement and the base placement frozen, and at most 300
+cells added or moved. The two new flops join existing clock leaves and scan
+chains of their own domains. The base revision provides for this as follows:
+
+- ``STATUS`` bit 11 is reserved in the base revision and reads zero.
 - Placement density near each accumulator loop is kept low enough for about
   40 new cells per loop.
 - Each loop has an ungated clock leaf and a scan chain segment within reach of

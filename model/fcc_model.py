@@ -72,22 +72,48 @@ def row_pass(density_row, row_coefficients):
 
 # column pass
 
-def column_pass(row_outputs, column_coefficients, height):
+def column_terms(row_outputs, column_coefficients, height, basis, coarse_row):
+    # (density row, terms by column) in the order in which the rows arrive
+    h = column_coefficients[basis]
+    terms = []
+    for i in range(max(0, 2 * coarse_row - 4), min(2 * height, 2 * coarse_row + 5)):
+        coefficient = h[abs(i - 2 * coarse_row)]
+        terms.append((i, [(value * coefficient) >> 8 for value in row_outputs[i][basis]]))
+    return terms
+
+
+def column_pass(row_outputs, column_coefficients, height, eco=False):
     # row_outputs[i][basis][column] for density rows i = 0 .. 2H-1
-    density_rows = 2 * height
+    # The base revision wraps every add at 2^24, the ECO revision limits it to 2^24 - 1.
     sums = [[[0] * COLUMNS for _ in range(height)] for _ in range(BASES)]
     for basis in range(BASES):
-        h = column_coefficients[basis]
         for coarse_row in range(height):
             target = sums[basis][coarse_row]
-            for i in range(2 * coarse_row - 4, 2 * coarse_row + 5):
-                if not 0 <= i < density_rows:
-                    continue
-                coefficient = h[abs(i - 2 * coarse_row)]
-                source = row_outputs[i][basis]
+            for _, terms in column_terms(row_outputs, column_coefficients, height, basis, coarse_row):
                 for column in range(COLUMNS):
-                    target[column] = (target[column] + ((source[column] * coefficient) >> 8)) & MASK24
+                    total = target[column] + terms[column]
+                    target[column] = min(total, MASK24) if eco else total & MASK24
     return sums
+
+
+def overflowing_adds(row_outputs, column_coefficients, height):
+    # (basis, coarse row, column, "write" or "emit") for each add above 2^24 - 1
+    # The last term of coarse row j <= H-3 comes with density row 2j+4 and is emitted
+    # rather than written back. Rows H-2 and H-1 are emitted after the last density
+    # row with no further term, so their adds are all written back.
+    events = []
+    for basis in range(BASES):
+        for coarse_row in range(height):
+            terms = column_terms(row_outputs, column_coefficients, height, basis, coarse_row)
+            running = list(terms[0][1])
+            for i, values in terms[1:]:
+                kind = "emit" if i == 2 * coarse_row + 4 else "write"
+                for column in range(COLUMNS):
+                    total = running[column] + values[column]
+                    if total > MASK24:
+                        events.append((basis, coarse_row, column, kind))
+                    running[column] = min(total, MASK24)
+    return events
 
 
 # field combination
@@ -117,13 +143,22 @@ def field_word(node):
     return ((offset_y & 0xFFFF) << 32) | ((offset_x & 0xFFFF) << 16) | dose_factor
 
 
-def stripe_field(config, density):
+def stripe_row_outputs(config, density):
     # density[i][column] for density rows i = 0 .. 2H-1
     if len(density) != 2 * config.height:
         raise ValueError("density must have 2H rows")
-    row_outputs = [row_pass(density[i], config.row_coefficients) for i in range(2 * config.height)]
-    sums = column_pass(row_outputs, config.column_coefficients, config.height)
+    return [row_pass(density[i], config.row_coefficients) for i in range(2 * config.height)]
+
+
+def stripe_field(config, density, eco=False):
+    row_outputs = stripe_row_outputs(config, density)
+    sums = column_pass(row_outputs, config.column_coefficients, config.height, eco)
     return combine(sums, config.weights, config.height)
+
+
+def stripe_overflows(config, density):
+    # the ECO revision's OVERFLOW flag is set by a stripe exactly when this list is not empty
+    return overflowing_adds(stripe_row_outputs(config, density), config.column_coefficients, config.height)
 
 
 # shot correction
@@ -259,6 +294,73 @@ def test_edges_and_wrap():
             expected += (worst[0][64] * 4095) >> 8
     check(sums[0][0][64] == expected & MASK24, "wrap of partial sums")
     check(expected > MASK24, "wrap case reached")
+    sums = column_pass([worst] * 4, full, 2, eco=True)
+    check(sums[0][0][64] == MASK24, "saturation of partial sums")
+
+
+def boundary_outputs(tail, last):
+    # basis 0 only: coarse row 0 of a 3-row stripe receives 16773104 from density row 0,
+    # then tail from row 1 and last from row 4, the term that is emitted with the row
+    rows = [[[0] * COLUMNS for _ in range(BASES)] for _ in range(6)]
+    rows[0][0][5] = (1 << 20) - 1
+    rows[1][0][5] = tail
+    rows[4][0][5] = last
+    return rows
+
+
+def test_revisions():
+    coefficients = [[4095, 256, 0, 0, 256]] + [[0] * 5] * 3
+    first = (((1 << 20) - 1) * 4095) >> 8
+    check(first + 4111 == MASK24, "boundary construction")
+
+    # exactly 2^24 - 1 is no overflow
+    rows = boundary_outputs(4111, 0)
+    for eco in (False, True):
+        check(column_pass(rows, coefficients, 3, eco)[0][0][5] == MASK24, "sum at the limit, eco %s" % eco)
+    check(overflowing_adds(rows, coefficients, 3) == [], "no overflow at the limit")
+
+    # one more in a written-back add
+    rows = boundary_outputs(4112, 0)
+    check(column_pass(rows, coefficients, 3)[0][0][5] == 0, "wrap to zero")
+    check(column_pass(rows, coefficients, 3, eco=True)[0][0][5] == MASK24, "limit at a write-back")
+    check(overflowing_adds(rows, coefficients, 3) == [(0, 0, 5, "write")], "write-back overflow")
+
+    # one more in the emitted add, and a limited sum that receives further terms
+    rows = boundary_outputs(4111, 1)
+    check(column_pass(rows, coefficients, 3)[0][0][5] == 0, "wrap in the emitted add")
+    check(column_pass(rows, coefficients, 3, eco=True)[0][0][5] == MASK24, "limit in the emitted add")
+    check(overflowing_adds(rows, coefficients, 3) == [(0, 0, 5, "emit")], "emitted overflow")
+    rows = boundary_outputs(5000, 7)
+    check(overflowing_adds(rows, coefficients, 3) == [(0, 0, 5, "write"), (0, 0, 5, "emit")], "overflow of a limited sum")
+
+    # saturating every add equals the limited exact total
+    generator = random.Random(29)
+    full = [[4095] * 5] * 4
+    density = [[generator.choice((0, 30000, 65535)) for _ in range(COLUMNS)] for _ in range(8)]
+    config = flat_config(4, full, full, [[3, -2, 1, 0], [0, 1, 0, -1], [1, 0, 0, 2]])
+    row_outputs = stripe_row_outputs(config, density)
+    wrapped = column_pass(row_outputs, full, 4)
+    limited = column_pass(row_outputs, full, 4, eco=True)
+    exceeded = 0
+    for basis in range(BASES):
+        for coarse_row in range(4):
+            for column in range(COLUMNS):
+                exact = sum(terms[column] for _, terms in column_terms(row_outputs, full, 4, basis, coarse_row))
+                check(wrapped[basis][coarse_row][column] == exact & MASK24, "wrapped total")
+                check(limited[basis][coarse_row][column] == min(exact, MASK24), "limited total")
+                exceeded += exact > MASK24
+    events = stripe_overflows(config, density)
+    check(exceeded > 0 and exceeded < BASES * 4 * COLUMNS, "mixed overflow case reached")
+    check(len({event[:3] for event in events}) == exceeded, "every limited sum has an overflowing add")
+    check(stripe_field(config, density) != stripe_field(config, density, eco=True), "revisions differ on overflow")
+
+    # without overflow both revisions give the same field
+    gaussian = [[2000, 700, 150, 20, 2]] * 4
+    columns = [[200, 80, 20, 4, 1]] * 4
+    config = flat_config(4, gaussian, columns, [[300, -200, 100, 50], [-500, 10, 0, 511], [7, 0, -512, 2]])
+    density = [[generator.randrange(65536) for _ in range(COLUMNS)] for _ in range(8)]
+    check(stripe_overflows(config, density) == [], "no overflow in a normalised stripe")
+    check(stripe_field(config, density) == stripe_field(config, density, eco=True), "revisions agree without overflow")
 
 
 def test_saturation():
@@ -349,7 +451,7 @@ def test_random_properties():
 
 
 def self_test():
-    tests = [test_single_node, test_edges_and_wrap, test_saturation, test_shots, test_weight_words,
+    tests = [test_single_node, test_edges_and_wrap, test_revisions, test_saturation, test_shots, test_weight_words,
              test_random_properties]
     for test in tests:
         test()

@@ -13,7 +13,7 @@ OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))
 
 class Scenario:
     def __init__(self, name, height, seed, origin, shifts, coefficients, weights, density, nodes,
-                 pool_per_row=16, first_density_row=0, first_tile=0):
+                 pool_per_row=16, first_density_row=0, first_tile=0, overflow=None):
         self.name = name
         self.height = height
         self.seed = seed
@@ -28,6 +28,8 @@ class Scenario:
         self.first_density_row = first_density_row
         # tiles before first_tile see zero partial sums, so their weights are neither stored nor loaded
         self.first_tile = first_tile
+        # which adds may exceed 2^24 - 1: none, "write" or "emit" alone, or "both"
+        self.overflow = overflow
 
 
 SCENARIOS = [
@@ -40,6 +42,9 @@ SCENARIOS = [
     Scenario("tall", 128, 79, (0x040000, 0x000100), (1, 2), "gaussian", "mixed", "pattern", False,
              pool_per_row=4, first_density_row=240, first_tile=224),
     Scenario("ring", 14, 89, (0x012300, 0x045600), (1, 2), "gaussian", "mixed", "random", True),
+    Scenario("over", 4, 97, (0x300000, 0x0A0000), (1, 2), "full", "small", "steps", True, overflow="both"),
+    Scenario("full", 2, 101, (0x000000, 0x7F0000), (0, 0), "full", "small", "full", True, overflow="write"),
+    Scenario("late", 3, 103, (0x5A0000, 0x001000), (2, 1), "late", "small", "late", True, overflow="emit"),
 ]
 
 
@@ -52,6 +57,15 @@ def gaussian_taps(sigma, count, total):
 
 
 def make_coefficients(style, generator):
+    if style == "full":
+        return ([[4095] * model.ROW_COEFFICIENTS for _ in range(model.BASES)],
+                [[4095] * model.COLUMN_COEFFICIENTS for _ in range(model.BASES)])
+    if style == "late":
+        # Small centre taps and full outer taps put coarse row 0 over the limit only
+        # with its last term, from density row 4, which is emitted and not written back.
+        rows = [[4095] * model.ROW_COEFFICIENTS for _ in range(model.BASES)]
+        columns = [[generator.randrange(600, 1400) for _ in range(3)] + [4095, 4095] for _ in range(model.BASES)]
+        return rows, columns
     if style == "random":
         rows = [[generator.randrange(4096) for _ in range(model.ROW_COEFFICIENTS)] for _ in range(model.BASES)]
         columns = [[generator.randrange(4096) for _ in range(model.COLUMN_COEFFICIENTS)] for _ in range(model.BASES)]
@@ -70,6 +84,9 @@ def make_weights(style, tiles, generator):
     for tile in range(256):
         if style == "realistic":
             limit = 40
+        elif style == "small":
+            # four full-scale partial sums times 16 stay inside the field's limits
+            limit = 16
         elif style == "large":
             limit = 512
         else:
@@ -87,6 +104,16 @@ def make_density(style, rows, generator):
         blocks = [[generator.choice(levels) for _ in range(16)] for _ in range((rows + 7) // 8)]
         return [[max(0, min(65535, blocks[i // 8][c // 8] + generator.randint(-600, 600)))
                  for c in range(model.COLUMNS)] for i in range(rows)]
+    if style == "full":
+        return [[65535] * model.COLUMNS for _ in range(rows)]
+    if style == "steps":
+        # blocks of eight columns from zero to full scale, the last block at full scale
+        levels = (0, 9830, 22937, 45875, 65535)
+        return [[65535 if c >= 120 else max(0, min(65535, levels[(c // 8) % 5] + generator.randint(-600, 600)))
+                 for c in range(model.COLUMNS)] for _ in range(rows)]
+    if style == "late":
+        profile = (1, 0, 1, 1, 1, 0)
+        return [[profile[i] * generator.randrange(58000, 65536) for _ in range(model.COLUMNS)] for i in range(rows)]
     density = [[generator.randrange(65536) for _ in range(model.COLUMNS)] for _ in range(rows)]
     if style == "extreme":
         for i in range(rows):
@@ -168,33 +195,58 @@ def build(scenario):
         assert all(field[j][c] == (model.UNITY_DOSE, 0, 0) for j in range(8 * (first_tile // 16)) for c in range(128)), \
             "rows below the first loaded tile must see zero partial sums"
 
-    pool = []
+    # overflow, and the ECO revision's field where the revisions differ
+    events = model.stripe_overflows(config, density)
+    kinds = {event[3] for event in events}
+    limited = {event[:3] for event in events}
+    if scenario.overflow is None:
+        assert not events, "scenario %s overflows a partial sum" % scenario.name
+    elif scenario.overflow == "both":
+        assert kinds == {"write", "emit"}, "scenario %s must overflow in written and emitted adds" % scenario.name
+        assert len(limited) < model.BASES * height * model.COLUMNS, "scenario %s must keep some sums below the limit" % scenario.name
+        # A later stripe's first density row adds to the stale word in the read register,
+        # which is this stripe's last emitted sum, row H-1 column 127.
+        assert all((basis, height - 1, 127) in limited for basis in range(model.BASES)), \
+            "scenario %s must leave limited sums in the read registers" % scenario.name
+    else:
+        assert kinds == {scenario.overflow}, "scenario %s must overflow only in %s adds" % (scenario.name, scenario.overflow)
+    fields = {"": field}
+    if events:
+        fields["_eco"] = model.stripe_field(config, density, eco=True)
+
+    shots = []
     for row in range(height):
         for index in range(scenario.pool_per_row):
-            shot = pool_shot(config, row, index, generator)
-            pool.append((shot, model.correct_shot(shot, field, config)))
-    nodes = []
+            shots.append(pool_shot(config, row, index, generator))
+    node_shots = []
     if scenario.nodes:
-        for row in range(height):
-            for column in range(model.COLUMNS):
-                shot = node_shot(config, row, column, model.UNITY_DOSE)
-                corrected = model.correct_shot(shot, field, config)
-                assert (corrected >> 48) == field[row][column][0], "node shot does not read the node"
-                nodes.append((shot, corrected))
+        node_shots = [node_shot(config, row, column, model.UNITY_DOSE) for row in range(height) for column in range(model.COLUMNS)]
 
     header = [height, config.origin_x, config.origin_y, config.pitch_register]
     # five row-coefficient slots per basis whatever the tap count, unused ones zero
     header += [rows[b][k] if k < model.ROW_COEFFICIENTS else 0 for b in range(model.BASES) for k in range(5)]
     header += [columns[b][k] for b in range(model.BASES) for k in range(model.COLUMN_COEFFICIENTS)]
-    header += [tiles - first_tile, scenario.pool_per_row, scenario.first_density_row, first_tile]
+    header += [tiles - first_tile, scenario.pool_per_row, scenario.first_density_row, first_tile, len(limited)]
     files = {
         "config": ["%08x" % value for value in header],
         "weights": ["%015x" % word for pair in words for word in pair],
         "density": ["%04x" % value for row in density[scenario.first_density_row:] for value in row],
-        "pool": ["%016x%016x" % pair for pair in pool],
     }
-    if nodes:
-        files["nodes"] = ["%016x%016x" % pair for pair in nodes]
+    for suffix, revision_field in fields.items():
+        files["pool" + suffix] = ["%016x%016x" % (shot, model.correct_shot(shot, revision_field, config)) for shot in shots]
+        if node_shots:
+            lines = []
+            for shot in node_shots:
+                corrected = model.correct_shot(shot, revision_field, config)
+                row, column = model.shot_cell(shot, config)[:2]
+                assert (corrected >> 48) == revision_field[row][column][0], "node shot does not read the node"
+                lines.append("%016x%016x" % (shot, corrected))
+            files["nodes" + suffix] = lines
+    if events:
+        differ = sum(a != b for a, b in zip(files["nodes"], files["nodes_eco"]))
+        assert differ > 0, "scenario %s gives the same node shots in both revisions" % scenario.name
+        print("%s: %d partial sums over the limit (%s), %d node shots differ between revisions"
+              % (scenario.name, len(limited), " and ".join(sorted(kinds)), differ))
     return files
 
 

@@ -28,7 +28,16 @@ module fcc_tb;
     localparam int STATUS_ORDER_ERROR = 8;
     localparam int STATUS_FRAMING_ERROR = 9;
     localparam int STATUS_START_ERROR = 10;
+    localparam int STATUS_OVERFLOW = 11;
     localparam logic [31:0] STATUS_FLAGS = 32'h0000_0700;
+
+    // revision under test
+`ifdef FCC_ECO
+    localparam bit ECO = 1'b1;
+`else
+    localparam bit ECO = 1'b0;
+`endif
+    localparam logic [31:0] OVERFLOW = ECO ? 32'h0000_0800 : 32'h0;
 
     localparam logic [2:0] RESP_OKAY = 3'd0;
     localparam logic [2:0] RESP_SLVERR = 3'd2;
@@ -57,6 +66,7 @@ module fcc_tb;
         logic [1:0]  kind;
         logic [1:0]  wait_mode;
         logic [2:0]  expect_mode;
+        logic        differs;
         logic [7:0]  tag;
         logic [7:0]  row;
         logic [7:0]  floor;
@@ -69,6 +79,7 @@ module fcc_tb;
         logic [63:0] input_shot;
         logic [63:0] accepted;
         logic        in_order;
+        logic        differs;
     } expected_t;
 
     typedef struct packed {
@@ -257,6 +268,9 @@ module fcc_tb;
     logic [15:0]  density_mem [0:DENSITY_MAX-1];
     logic [127:0] pool_mem [0:POOL_MAX-1];
     logic [127:0] nodes_mem [0:NODES_MAX-1];
+    logic [127:0] pool_other_mem [0:POOL_MAX-1];
+    logic [127:0] nodes_other_mem [0:NODES_MAX-1];
+    bit scenario_overflows = 1'b0;
     string scenario_name = "";
     int scenario_height = 2;
     int scenario_tiles = 16;
@@ -498,6 +512,7 @@ module fcc_tb;
     longint shots_delivered = 0;
     longint shots_in_order = 0;
     longint order_errors_seen = 0;
+    longint revision_shots_seen = 0;
     int max_in_flight = 0;
     int max_latency = 0;
     longint latency_samples = 0;
@@ -581,6 +596,7 @@ module fcc_tb;
             expected.input_shot = source_offer.shot;
             expected.accepted = cycle;
             expected.in_order = in_order;
+            expected.differs = in_order && source_offer.differs;
             shot_expected.push_back(expected);
             if (source_offer.tag != 0) tag_accept_cycle[source_offer.tag] = cycle;
             shots_accepted++;
@@ -624,6 +640,8 @@ module fcc_tb;
                         if (shot_out_data !== head.shot) begin
                             fail($sformatf("shot %h taken at cycle %0d (%s): output %h, expected %h", head.input_shot, head.accepted,
                                            head.in_order ? "in order" : "not in order", shot_out_data, head.shot));
+                        end else if (head.differs) begin
+                            revision_shots_seen++;
                         end
                         void'(shot_expected.pop_front());
                         shots_delivered++;
@@ -965,6 +983,7 @@ module fcc_tb;
             logic [2:0] response;
             axi_read(address, response, data);
             if (response != RESP_OKAY) fail($sformatf("read of %h: response %0d, expected OKAY", address, response));
+            if (!ECO && address == REG_STATUS && data[STATUS_OVERFLOW] !== 1'b0) fail($sformatf("STATUS %h: bit 11 is reserved in the base revision", data));
         endtask
 
         static task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
@@ -1000,9 +1019,18 @@ module fcc_tb;
             $readmemh({path, "config.hex"}, config_mem);
             $readmemh({path, "weights.hex"}, weight_mem);
             $readmemh({path, "density.hex"}, density_mem);
-            $readmemh({path, "pool.hex"}, pool_mem);
-            if (name == "sa" || name == "sb" || name == "probe" || name == "ring") begin
-                $readmemh({path, "nodes.hex"}, nodes_mem);
+            scenario_overflows = config_mem[48] != 0;
+            // a stripe that overflows a partial sum has expected data for each revision
+            if (scenario_overflows) begin
+                $readmemh({path, ECO ? "pool_eco.hex" : "pool.hex"}, pool_mem);
+                $readmemh({path, ECO ? "pool.hex" : "pool_eco.hex"}, pool_other_mem);
+                $readmemh({path, ECO ? "nodes_eco.hex" : "nodes.hex"}, nodes_mem);
+                $readmemh({path, ECO ? "nodes.hex" : "nodes_eco.hex"}, nodes_other_mem);
+            end else begin
+                $readmemh({path, "pool.hex"}, pool_mem);
+                if (name == "sa" || name == "sb" || name == "probe" || name == "ring") begin
+                    $readmemh({path, "nodes.hex"}, nodes_mem);
+                end
             end
             scenario_name = name;
             scenario_height = int'(config_mem[0]);
@@ -1119,16 +1147,24 @@ module fcc_tb;
         endtask
 
         static task automatic queue_stripe_shots(bit nodes, int pool_rounds);
+            entry_t entry;
+            int index;
             @(negedge core_clk);
             for (int row = 0; row < scenario_height; row++) begin
                 if (nodes) begin
                     for (int column = 0; column < 128; column++) begin
-                        shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, nodes_mem[row * 128 + column]));
+                        index = row * 128 + column;
+                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, nodes_mem[index]);
+                        entry.differs = scenario_overflows && nodes_mem[index] !== nodes_other_mem[index];
+                        shot_program.push_back(entry);
                     end
                 end
                 for (int round = 0; round < pool_rounds; round++) begin
-                    for (int index = 0; index < pool_per_row; index++) begin
-                        shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, pool_pair(row, index)));
+                    for (int k = 0; k < pool_per_row; k++) begin
+                        index = row * pool_per_row + k;
+                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, pool_mem[index]);
+                        entry.differs = scenario_overflows && pool_mem[index] !== pool_other_mem[index];
+                        shot_program.push_back(entry);
                     end
                 end
             end
@@ -2278,6 +2314,215 @@ module fcc_tb;
             sweep_start(RESET_BOTH);
         endtask
 
+        // partial sums above 2^24 - 1
+
+        static task automatic checked_stripe(string name);
+            load_scenario(name);
+            program_config();
+            program_weights();
+            set_floor(0);
+            start_stripe(1);
+            queue_stripe_shots(1'b1, 1);
+            finish_stripe();
+        endtask
+
+        // OVERFLOW may still be clear while BUSY is high, but once it reads 1 it must stay set
+        static task automatic watch_overflow();
+            logic [31:0] status;
+            bit seen;
+            seen = 1'b0;
+            status = 32'h1;
+            while (status[STATUS_BUSY]) begin
+                wait_cycles(random_range(STREAM_TEST, 40, 160));
+                read_status(status);
+                if (seen && !status[STATUS_OVERFLOW]) fail("OVERFLOW fell during the stripe that set it");
+                seen = seen | status[STATUS_OVERFLOW];
+                if (cycle > 200000) finish_fail("the overflowing stripe does not complete");
+            end
+        endtask
+
+        static task automatic core_reset_long();
+            @(negedge core_clk);
+            core_rst_n = 1'b0;
+            source_flush_count++;
+            density_flush_count++;
+            limit_epoch_active = 1'b0;
+            wait_cycles(12);
+            read_expect(REG_STATUS, 32'h2);
+            @(negedge core_clk);
+            core_rst_n = 1'b1;
+            limit_must_be_low = 1'b1;
+            wait_core_out_of_reset();
+        endtask
+
+        // One stripe of the full-scale scenario with a clear of OVERFLOW taken about offset cycles
+        // after the last density beat. The clear's handshake lands on a control edge, so the parity
+        // of the first density beat decides which offsets can be reached.
+        static task automatic clear_trial(int offset, int parity, inout int lead, output int actual, output bit flag);
+            logic [31:0] status;
+            logic [2:0] response;
+            longint handshake;
+            longint posted;
+            longint target;
+
+            start_stripe(0);
+            while (cycle % 2 != parity) @(negedge core_clk);
+            density_load(scenario_height, 1'b0);
+            while (density_taken < density_beats - 1) @(negedge core_clk);
+            target = density_last_take + 8 + offset - lead;
+            while (cycle < target) @(negedge core_clk);
+            posted = cycle;
+            axi_write_post(REG_STATUS, 32'h800);
+            axi_write_wait(response, handshake);
+            if (response != RESP_OKAY) fail($sformatf("clear of OVERFLOW: response %0d", response));
+            lead = int'(handshake - posted);
+            finish_stripe();
+            actual = int'(handshake - density_last_take);
+            read_status(status);
+            flag = status[STATUS_OVERFLOW];
+            if ((status & ~32'h800) != 32'h0) fail($sformatf("STATUS %h after a stripe of the clear sweep", status));
+        endtask
+
+        // The last saturating write-back of the stripe follows the last density beat by a latency
+        // that the ports do not show, so the sweep finds the latest clear that still leaves the flag
+        // set. A clear at that write-back's own edge is among the trials, but cannot be told apart.
+        static task automatic sweep_overflow_clear();
+            localparam int NONE = 100000;
+            int lead;
+            int actual;
+            int low;
+            int high;
+            int offset;
+            int trials;
+            bit flag;
+
+            lead = 4;
+            low = -NONE;
+            high = NONE;
+            trials = 0;
+            while (trials < 24 && high - low > 1) begin
+                if (trials == 0) offset = -4;
+                else if (high == NONE) offset = (low < 8) ? 8 : 2 * low;
+                else offset = (low + high) / 2;
+                step = $sformatf("clear of OVERFLOW about %0d cycles after the last density beat", offset);
+                clear_trial(offset, trials % 2, lead, actual, flag);
+                trials++;
+                if (trials == 1 && !flag) fail("a clear taken before the last density beat lost the overflow of the last rows");
+                if (flag && actual >= high) fail($sformatf("OVERFLOW set after a clear %0d cycles after the last beat, cleared by one at %0d", actual, high));
+                if (!flag && actual <= low) fail($sformatf("OVERFLOW cleared by a clear %0d cycles after the last beat, set after one at %0d", actual, low));
+                if (flag && actual > low) low = actual;
+                if (!flag && actual < high) high = actual;
+                if (high == NONE && low > 4000) finish_fail("OVERFLOW still set after clears long after the last density beat");
+            end
+            if (high - low != 1) fail($sformatf("clear sweep ends between %0d and %0d cycles", low, high));
+            $display("clear sweep: %0d stripes, a clear taken %0d cycles after the last density beat leaves OVERFLOW set, one at %0d clears it",
+                     trials, low, high);
+        endtask
+
+        static task automatic test_overflow();
+            step = "unnormalised kernels: partial sums wrap in the base revision and saturate in the ECO revision";
+            load_scenario("over");
+            program_config();
+            program_weights();
+            set_floor(0);
+            @(negedge core_clk);
+            density_fault[300] = FAULT_RESERVED;
+            start_stripe(1);
+            @(negedge core_clk);
+            shot_program.push_back(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 2, 0, pool_pair(2, 0)));
+            queue_stripe_shots(1'b1, 1);
+            write_ok(REG_CONTROL, 32'h1);
+            watch_overflow();
+            finish_stripe();
+            density_fault.delete();
+            read_expect(REG_STATUS, 32'h700 | OVERFLOW);
+            read_expect(REG_ORDER_COUNT, 32'd1);
+
+            step = "bits 8 to 11 clear independently";
+            write_ok(REG_STATUS, 32'h800);
+            read_expect(REG_STATUS, 32'h700);
+            write_ok(REG_STATUS, 32'h700);
+            read_expect(REG_STATUS, 32'h0);
+            write_ok(REG_STATUS, 32'hFFFF_FFFF);
+            read_expect(REG_STATUS, 32'h0);
+
+            // the read registers still hold limited sums, to which the first density row adds
+            step = "a stripe without overflow after one with: the flag stays clear";
+            checked_stripe("probe");
+            read_expect(REG_STATUS, 32'h0);
+
+            step = "overflow only in the emitted adds";
+            checked_stripe("late");
+            read_expect(REG_STATUS, OVERFLOW);
+            write_ok(REG_STATUS, 32'h700);
+            read_expect(REG_STATUS, OVERFLOW);
+
+            step = "a start keeps the flag, and overflow only in written-back adds sets it after its clear";
+            load_scenario("full");
+            program_config();
+            program_weights();
+            set_floor(0);
+            start_stripe(0);
+            read_expect(REG_STATUS, 32'h1 | OVERFLOW);
+            write_ok(REG_STATUS, 32'h800);
+            read_expect(REG_STATUS, 32'h1);
+            density_load(scenario_height, 1'b0);
+            queue_stripe_shots(1'b1, 1);
+            finish_stripe();
+            read_expect(REG_STATUS, OVERFLOW);
+
+            step = "core reset alone clears the flag, STATUS reads 0x2 meanwhile";
+            core_reset_long();
+            read_expect(REG_STATUS, 32'h0);
+            set_floor(127);
+            start_stripe(1);
+            finish_stripe();
+            read_expect(REG_STATUS, OVERFLOW);
+            reset_pulse(RESET_CORE, 1'b0);
+            wait_core_out_of_reset();
+            read_expect(REG_STATUS, 32'h0);
+
+            step = "control reset alone keeps the flag";
+            start_stripe(1);
+            finish_stripe();
+            read_expect(REG_STATUS, OVERFLOW);
+            reset_pulse(RESET_CTRL, 1'b0);
+            read_expect(REG_STATUS, OVERFLOW);
+            read_expect(REG_STRIPE_HEIGHT, 32'h0);
+
+            step = "an overflow during a control reset sets the flag";
+            program_config();
+            write_ok(REG_STATUS, 32'h800);
+            read_expect(REG_STATUS, 32'h0);
+            start_stripe(0);
+            @(negedge core_clk);
+            if (ctrl_clk) @(negedge core_clk);
+            ctrl_rst_n = 1'b0;
+            density_load(scenario_height, 1'b0);
+            wait_limit(scenario_height - 1);
+            wait_cycles(16);
+            @(negedge core_clk);
+            ctrl_rst_n = 1'b1;
+            wait_busy_low();
+            read_expect(REG_STATUS, OVERFLOW);
+
+            step = "both resets together clear the flag";
+            reset_pulse(RESET_BOTH, 1'b0);
+            wait_core_out_of_reset();
+            read_expect(REG_STATUS, 32'h0);
+            program_config();
+
+            if (ECO) begin
+                sweep_overflow_clear();
+                write_ok(REG_STATUS, 32'h800);
+                read_expect(REG_STATUS, 32'h0);
+                $display("FIGURE saturated_shots %0d", revision_shots_seen);
+            end else begin
+                $display("FIGURE wrapped_shots %0d", revision_shots_seen);
+            end
+            if (revision_shots_seen == 0) fail("no shot showed a partial sum over the limit");
+        endtask
+
     endclass
 
     initial begin
@@ -2296,6 +2541,7 @@ module fcc_tb;
             "core_reset", "ctrl_reset", "both_resets": watchdog_limit = 300000;
             "framing": watchdog_limit = 60000;
             "tall": watchdog_limit = 400000;
+            "overflow": watchdog_limit = 400000;
             default: begin
                 $display("BENCH FAIL: unknown test %s", test_name);
                 $finish;
@@ -2318,6 +2564,7 @@ module fcc_tb;
             "both_resets": stimulus::test_both_resets();
             "framing": stimulus::test_framing();
             "tall": stimulus::test_tall();
+            "overflow": stimulus::test_overflow();
             default: ;
         endcase
         stimulus::wait_cycles(20);

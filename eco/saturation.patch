@@ -1,0 +1,169 @@
+--- a/rtl/fcc.v
++++ b/rtl/fcc.v
+@@ -71,6 +71,8 @@
+     wire        order_error;
+     wire        field_done;
+     wire        shots_idle;
++    wire        overflow_flag;
++    wire        overflow_clear;
+ 
+     wire        window_valid;
+     wire        window_write;
+@@ -154,6 +156,8 @@
+         .order_error(order_error),
+         .field_done(field_done),
+         .shots_idle(shots_idle),
++        .overflow_flag(overflow_flag),
++        .overflow_clear(overflow_clear),
+         .window_valid(window_valid),
+         .window_write(window_write),
+         .window_bank(window_bank),
+@@ -204,7 +208,9 @@
+         .coarse_ready(coarse_ready),
+         .coarse_row(coarse_row),
+         .coarse_column(coarse_column),
+-        .coarse_sums(coarse_sums)
++        .coarse_sums(coarse_sums),
++        .overflow_flag(overflow_flag),
++        .overflow_clear(overflow_clear)
+     );
+ 
+     fcc_field_combiner u_field_combiner (
+--- a/rtl/fcc_column_accumulator.v
++++ b/rtl/fcc_column_accumulator.v
+@@ -18,7 +18,10 @@
+     input  wire        coarse_ready,
+     output wire [6:0]  coarse_row,
+     output wire [6:0]  coarse_column,
+-    output wire [95:0] coarse_sums
++    output wire [95:0] coarse_sums,
++
++    output wire        overflow_flag,
++    input  wire        overflow_clear
+ );
+ 
+     reg        starting;
+@@ -287,6 +290,8 @@
+     assign coarse_column = coarse_column_register;
+ 
+     // one loop per basis
++    wire [3:0] bank_carry;
++
+     genvar basis;
+     generate
+         for (basis = 0; basis < 4; basis = basis + 1) begin : bank
+@@ -331,9 +336,11 @@
+                 read_register <= read_data[23:0];
+             end
+ 
++            // the carry of the add saturates the sum at 2^24 - 1
+             wire [23:0] term = use_inner ? inner_term : outer_term;
+-            wire [23:0] sum = read_register + term;
+-            wire [23:0] write_value = first_term ? term : sum;
++            wire [24:0] sum = {1'b0, read_register} + {1'b0, term};
++            wire [23:0] saturated_sum = sum[23:0] | {24{sum[24]}};
++            wire [23:0] write_value = first_term ? term : saturated_sum;
+ 
+             fcc_sram_512x32 u_bank (
+                 .clk(clk),
+@@ -345,15 +352,33 @@
+             );
+ 
+             always @(posedge coarse_clock) begin
+-                coarse_sum <= sum;
++                coarse_sum <= saturated_sum;
+             end
+ 
+             assign coarse_sums[24*basis +: 24] = coarse_sum;
++            assign bank_carry[basis] = sum[24];
+ 
+             wire unused_bits = &{1'b0, read_data[31:24]};
+         end
+     endgenerate
+ 
++    // sticky overflow flag
++    // A sum counts only when it is written back or emitted. In other cycles
++    // the read register can hold a stale word, whose carry means nothing.
++    wire sum_used = (write_now & !first_term) | emit_now;
++    wire saturating = sum_used & (|bank_carry);
++
++    reg  overflow_register;
++
++    always @(posedge clk) begin
++        if (!reset_n)
++            overflow_register <= 1'b0;
++        else
++            overflow_register <= saturating | (overflow_register & !overflow_clear);
++    end
++
++    assign overflow_flag = overflow_register;
++
+     // read after pending write
+     reg       pending_write;
+     reg [8:0] pending_address;
+--- a/rtl/fcc_register_file.v
++++ b/rtl/fcc_register_file.v
+@@ -41,6 +41,8 @@
+     input  wire        order_error,
+     input  wire        field_done,
+     input  wire        shots_idle,
++    input  wire        overflow_flag,
++    output wire        overflow_clear,
+ 
+     output wire        window_valid,
+     output wire        window_write,
+@@ -82,7 +84,7 @@
+     reg  [31:0] read_data;
+     reg         command_toggle;
+     reg         command_start;
+-    reg  [2:0]  command_clear;
++    reg  [3:0]  command_clear;
+     reg         command_window;
+     reg         command_window_write;
+     reg         response_seen;
+@@ -200,7 +202,7 @@
+     wire write_error = ~write_mapped | (write_window_high & window_refused);
+     wire read_error = ~read_mapped | (read_read_low & window_refused);
+     wire start_command = write_ready & write_control & axi_wdata[0];
+-    wire clear_command = write_ready & write_status & (|axi_wdata[10:8]);
++    wire clear_command = write_ready & write_status & (|axi_wdata[11:8]);
+     wire command_issue = start_command | clear_command | window_start;
+ 
+     // An interrupted window write is answered OKAY because its register write has been done.
+@@ -254,7 +256,7 @@
+     always @(posedge ctrl_clk) begin
+         if (command_issue) begin
+             command_start <= start_command;
+-            command_clear <= {3{clear_command}} & axi_wdata[10:8];
++            command_clear <= {4{clear_command}} & axi_wdata[11:8];
+             command_window <= window_start;
+             command_window_write <= window_write_start;
+         end
+@@ -435,7 +437,7 @@
+     // read data
+     always @(*) begin
+         read_value = 32'd0;
+-        read_value = read_value | ({32{read_status}} & {21'd0, start_flag, framing_flag, order_flag, 6'd0, core_in_reset, busy});
++        read_value = read_value | ({32{read_status}} & {20'd0, overflow_flag, start_flag, framing_flag, order_flag, 6'd0, core_in_reset, busy});
+         read_value = read_value | ({32{read_order_count}} & {16'd0, order_count});
+         read_value = read_value | ({32{read_height}} & {24'd0, height_register});
+         read_value = read_value | ({32{read_origin_x}} & {8'd0, origin_x_register});
+@@ -475,7 +477,7 @@
+     wire start_request = command_event & command_start;
+     wire start_accept = start_request & ~busy & height_in_range;
+     wire start_refuse = start_request & ~start_accept;
+-    wire [2:0] clear = {3{command_event}} & command_clear;
++    wire [3:0] clear = {4{command_event}} & command_clear;
+     wire window_command = command_event & command_window;
+ 
+     // Both copies follow their sources in every cycle. An event is the one cycle in which a copy
+@@ -515,6 +517,9 @@
+         end
+     end
+ 
++    // The overflow flag itself is kept in the column accumulator, beside the loops that set it.
++    assign overflow_clear = clear[3];
++
+     always @(posedge core_clk) begin
+         if (window_command) begin
+             window_request_write <= command_window_write;

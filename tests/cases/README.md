@@ -14,11 +14,17 @@ Each stripe scenario `NAME` has these files:
 
 | File | Word | Contents |
 |---|---|---|
-| `NAME_config.hex` | 32 bits | H, `ORIGIN_X`, `ORIGIN_Y`, `PITCH`, then `ROW_COEF[b][k]` at 4 + 5b + k, `COL_COEF[b][k]` at 24 + 5b + k, the number of weight tiles loaded (44), the pool shots per row P (45), the first stored density row (46) and the first tile loaded (47) |
+| `NAME_config.hex` | 32 bits | H, `ORIGIN_X`, `ORIGIN_Y`, `PITCH`, then `ROW_COEF[b][k]` at 4 + 5b + k, `COL_COEF[b][k]` at 24 + 5b + k, the number of weight tiles loaded (44), the pool shots per row P (45), the first stored density row (46), the first tile loaded (47) and the number of partial sums above 2^24 - 1 (48) |
 | `NAME_weights.hex` | 60 bits | Weight word of the n-th loaded tile, bank 0 at 2n and bank 1 at 2n + 1 |
 | `NAME_density.hex` | 16 bits | Density of row i, column c at 128(i - first stored row) + c; the rows before the first stored row are zero |
 | `NAME_pool.hex` | 128 bits | Shot pool, P shots for each cell row r at Pr + k: input shot in bits 127..64, corrected shot in bits 63..0 |
 | `NAME_nodes.hex` | 128 bits | One shot at each field node (r, c) at 128r + c, with zero fractions and unity dose, so that the corrected shot carries the node's field word |
+| `NAME_pool_eco.hex`, `NAME_nodes_eco.hex` | 128 bits | The same shots corrected by the ECO revision, whose partial sums saturate, for a scenario with partial sums above 2^24 - 1 |
+
+The pool and node files without a suffix hold the base revision's results, in
+which partial sums wrap. A scenario whose word 48 is zero gives the same
+results in both revisions, and the generator checks that every scenario
+without an expected overflow keeps all its partial sums below 2^24.
 
 Weights of tiles that are not loaded are zero in the model, and the generator
 checks that those tiles see zero partial sums, so that whatever the banks hold
@@ -30,9 +36,12 @@ the last column and row, below the origin, and with doses of 0, 32768 and 65535.
 |---|---|---|---|---|---|---|
 | `wl` | 8 | 2, 3 | Gaussian | small | no | workload, edges |
 | `sa` | 4 | 1, 2 | Gaussian | mixed | yes | stripes, backpressure, resets |
-| `sb` | 5 | 0, 1 | random, partial sums wrap | large, fields saturate | yes | stripes |
+| `sb` | 5 | 0, 1 | random, partial sums up to 0.75 of 2^24 | large, fields saturate | yes | stripes |
 | `jump` | 14 | 3, 4 | Gaussian | small | no | order |
 | `deep` | 22 | 2, 3 | Gaussian | mixed | no | edges |
-| `probe` | 2 | 4, 5 | random, partial sums wrap | mixed | yes | registers, framing, order, reset sweeps |
+| `probe` | 2 | 4, 5 | random, partial sums up to 0.47 of 2^24 | mixed | yes | registers, framing, order, reset sweeps, overflow |
 | `tall` | 128 | 1, 2 | Gaussian, density only in the last 16 density rows | mixed, tiles 224 to 255 | no | tall |
 | `ring` | 14 | 1, 2 | Gaussian | mixed | yes | edges, field ring held full by the floor |
+| `over` | 4 | 1, 2 | all 4095, density in steps from 0 to full scale, partial sums over 2^24 - 1 in written-back and emitted adds | within ±16 | yes | overflow |
+| `full` | 2 | 0, 0 | all 4095, density at full scale, partial sums over 2^24 - 1 in written-back adds only | within ±16 | yes | overflow, clear sweep |
+| `late` | 3 | 2, 1 | row 4095, column taps 0 to 2 small and 3, 4 at 4095, partial sums over 2^24 - 1 only in the emitted last term | within ±16 | yes | overflow |
