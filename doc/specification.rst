@@ -224,6 +224,51 @@ simulation.
 After the last density row, coarse rows H-2 and H-1 are read and emitted
 without further terms, one node every 8 cycles.
 
+Field combiner schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A coarse node passes through twelve steps, one per core cycle, counted from
+the edge that takes it. Two multipliers form two products per step, so each
+of the three quantities takes two steps, and the two products of a step are
+added into a registered pair sum before they are accumulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Work
+   * - 0
+     - Weight read from both banks at the node's tile
+   * - 1
+     - Weights captured beside the banks
+   * - 2 to 7
+     - Operand select, one weight and one partial sum per multiplier: dose in
+       steps 2 and 3, x in 4 and 5, y in 6 and 7
+   * - 3 to 8
+     - Multiply, products registered
+   * - 4 to 9
+     - Pair sum of the two products registered
+   * - 5 to 10
+     - Accumulate. The pair sum of steps 5, 7 and 9 starts a new quantity.
+   * - 7, 9
+     - Limited dose, then limited x, into the stage registers
+   * - 11
+     - Limited y, with x and the dose, into the offer register
+
+A node is taken only when steps 0 to 6 are empty, so nodes are at least 8
+cycles apart and no two nodes use a register at the same time. The node is
+offered 12 cycles after the edge that takes it at the earliest, and later
+when the ring rule or an earlier offer holds it back.
+
+When a node reaches step 11 while the offer register still holds a node that
+the interpolator has not taken, every step holds until that node is taken.
+The node behind is then in step 3 or earlier. Its operand and product
+registers hold as well, so that its step-4 products are those of its step-2
+operands however long the wait lasts. The pair, accumulator and stage
+registers are not loaded in steps 0 to 3 or 11, so they hold without a
+condition of their own.
+
 Shot pipeline
 ~~~~~~~~~~~~~
 
@@ -496,6 +541,10 @@ Arithmetic widths
      - With a normalised column kernel (coefficients summing to 4096) and a
        row output of at most 65535, about 65535 x 4096 >> 8, close to 2^20
      - 24 bits, 4 bits of headroom
+   * - Combiner pair sum
+     - Two products of a 24-bit unsigned sum and a 10-bit signed weight, each
+       of magnitude below 2^33, so the sum is below 2^34 in magnitude
+     - 35 bits signed
    * - Combiner sum *A*
      - Four products of a 24-bit unsigned sum and a 10-bit signed weight, each
        of magnitude below 2^33, so the sum is below 2^35 in magnitude
@@ -681,9 +730,9 @@ leaves room for the tree, repair and hold buffers.
      - 48%
    * - Combiner channel
      - field combiner
-     - 68,022
+     - 70,337
      - 135,577
-     - 50%
+     - 52%
    * - Interpolator channel
      - shot interpolator
      - 249,700

@@ -32,7 +32,7 @@ module fcc_field_combiner (
 );
 
     // step[k] is high in the k-th cycle after a node was taken
-    reg  [10:0]         step;
+    reg  [11:0]         step;
     reg                 ready;
     reg  [95:0]         sums;
     reg  [6:0]          input_row;
@@ -49,6 +49,7 @@ module fcc_field_combiner (
     reg  [23:0]         operand_sum_odd;
     reg  signed [33:0]  product_even;
     reg  signed [33:0]  product_odd;
+    reg  signed [34:0]  pair_sum;
     reg  signed [35:0]  accumulator;
     reg  [15:0]         stage_low;
     reg  [15:0]         stage_high;
@@ -69,7 +70,7 @@ module fcc_field_combiner (
     wire                handshake;
     wire                freeze;
     wire                load_output;
-    wire [10:0]         step_next;
+    wire [11:0]         step_next;
     wire                window_start;
     wire [7:0]          weight_address;
     wire [63:0]         weight_write_data;
@@ -83,6 +84,7 @@ module fcc_field_combiner (
     wire [23:0]         sum_odd;
     wire signed [33:0]  multiply_even;
     wire signed [33:0]  multiply_odd;
+    wire                pair_enable;
     wire                accumulate_first;
     wire                accumulate_enable;
     wire signed [35:0]  accumulator_base;
@@ -95,6 +97,8 @@ module fcc_field_combiner (
 
     wire                sums_clock;
     wire                weights_clock;
+    wire                operand_clock;
+    wire                pair_clock;
     wire                accumulator_clock;
     wire                stage_clock;
     wire                output_clock;
@@ -104,14 +108,15 @@ module fcc_field_combiner (
     assign handshake = field_write_valid & field_write_ready;
 
     // A finished node whose offer is still pending holds every step, so the node behind it
-    // waits in step 0 or 1 and no accumulator or stage register is touched meanwhile.
-    assign freeze = step[10] & output_present & ~handshake;
-    assign load_output = step[10] & ~freeze;
-    assign step_next = freeze ? {step[10:1], step[0] | take} : {step[9:0], take};
+    // waits in step 3 or earlier and no pair, accumulator or stage register is touched
+    // meanwhile.
+    assign freeze = step[11] & output_present & ~handshake;
+    assign load_output = step[11] & ~freeze;
+    assign step_next = freeze ? {step[11:1], step[0] | take} : {step[10:0], take};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            step <= 11'd0;
+            step <= 12'd0;
             ready <= 1'b0;
         end else begin
             step <= step_next;
@@ -189,7 +194,16 @@ module fcc_field_combiner (
 
     // The operand select is registered ahead of the multipliers because the step decode
     // fans out to 68 select inputs, which left no room for the multiply after placement.
-    always @(posedge clk) begin
+    // Operands and products hold while the combiner is frozen, because the node behind the
+    // frozen one can wait in step 3 and still needs the products of its step-2 operands.
+    fcc_clock_gate u_operand_gate (
+        .clk(clk),
+        .enable(~freeze),
+        .test_enable(scan_en),
+        .gated_clk(operand_clock)
+    );
+
+    always @(posedge operand_clock) begin
         operand_weight_even <= weight_even;
         operand_weight_odd <= weight_odd;
         operand_sum_even <= sum_even;
@@ -199,14 +213,28 @@ module fcc_field_combiner (
     assign multiply_even = $signed(operand_weight_even) * $signed({1'b0, operand_sum_even});
     assign multiply_odd = $signed(operand_weight_odd) * $signed({1'b0, operand_sum_odd});
 
-    always @(posedge clk) begin
+    always @(posedge operand_clock) begin
         product_even <= multiply_even;
         product_odd <= multiply_odd;
     end
 
+    // pair sums in steps 5 to 10
+    assign pair_enable = |step[9:4];
+
+    fcc_clock_gate u_pair_gate (
+        .clk(clk),
+        .enable(pair_enable),
+        .test_enable(scan_en),
+        .gated_clk(pair_clock)
+    );
+
+    always @(posedge pair_clock) begin
+        pair_sum <= {product_even[33], product_even} + {product_odd[33], product_odd};
+    end
+
     // weighted sums, one quantity every two cycles
-    assign accumulate_first = step[4] | step[6] | step[8];
-    assign accumulate_enable = |step[9:4];
+    assign accumulate_first = step[5] | step[7] | step[9];
+    assign accumulate_enable = |step[10:5];
     assign accumulator_base = accumulate_first ? 36'sd0 : accumulator;
 
     fcc_clock_gate u_accumulator_gate (
@@ -217,7 +245,7 @@ module fcc_field_combiner (
     );
 
     always @(posedge accumulator_clock) begin
-        accumulator <= accumulator_base + {{2{product_even[33]}}, product_even} + {{2{product_odd[33]}}, product_odd};
+        accumulator <= accumulator_base + {pair_sum[34], pair_sum};
     end
 
     // scale by 2^-16 and limit to 16 bits
@@ -228,7 +256,7 @@ module fcc_field_combiner (
     // dose in stage_high, x in stage_low
     fcc_clock_gate u_stage_gate (
         .clk(clk),
-        .enable(step[6] | step[8]),
+        .enable(step[7] | step[9]),
         .test_enable(scan_en),
         .gated_clk(stage_clock)
     );
