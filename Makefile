@@ -64,6 +64,7 @@ signoff:
 	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
 	$(call signoff_step,utilization,$(MAKE) utilization)
 	$(call signoff_step,check-supply-sources,$(MAKE) check-supply-sources SUPPLY_SOURCES_DB=build/fcc/final.odb)
+	$(call signoff_step,check-pin-order,$(MAKE) check-pin-order)
 	grep -h "^SIGNOFF " $(SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(SIGNOFF_DIR)/summary.txt
 	cat $(SIGNOFF_DIR)/summary.txt
 	! grep -q " FAIL$$" $(SIGNOFF_DIR)/summary.txt

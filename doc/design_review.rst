@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-again after its first corrections. Every fault found is listed below with its
+again after its first corrections. The routed layout of the frozen RTL was
+reviewed later, and its findings follow the plan's. Every fault found is listed below with its
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their plusargs, and their results
 are kept in the runs records.
@@ -181,6 +182,83 @@ are kept in the runs records.
      - ``make check-async-pins`` (``scripts/check_async_pins.py``) on the
        synthesized netlist
      - passes, 5,182 flip-flops (762f725)
+
+The routed layout of the frozen RTL was reviewed in the same way. Its
+findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 17
+     - The shot interpolator and the field combiner straddle the lower north
+       macro row. Field-bank read data, the fraction fan-out and the worst
+       slews cross it, and 3.5 ns of setup are lost between placement
+       (+0.155 ns) and the first global route (-3.352 ns).
+     - high
+     - Floorplan re-planned from the data flow: deflection band along the
+       north edge, one channel per bank group, the south-east region for the
+       density ingest and the register file, pins of every bank facing its
+       unit.
+     - ``make check-floorplan`` (unit regions), run record of the re-planned
+       floorplan
+     - fixed (08de4f4): first global route -1.409 ns, after repair -0.248 ns
+   * - 18
+     - The core clock tree spreads 0.72 ns over its gated branches, with 11 to
+       19 buffer stages to a register, and crossing pairs are skewed by up to
+       -0.440 ns at slow. 0.20 ns of skew sits on the worst setup path.
+     - high
+     - Clock gates moved to their registers, the tree built with balanced
+       levels, far register groups fed from the top of their branch through
+       repeaters, and every early gate and leaf delayed to one common target
+       by a chain of small buffers.
+     - ``make clock-skew`` (crossing bound and a 0.25 ns spread bound)
+     - see signoff/pending
+   * - 19
+     - The interpolator's ``stage4_fraction_x`` drives 0.176 pF through a
+       five-buffer tree (1.7 ns) into the six multiply-adds of stage 5.
+     - high
+     - One copy of the fraction register per field quantity.
+     - bench, coverage, mutants, sign-off equivalence
+     - fixed (4ac6c19): the path is gone from the worst paths at global route
+   * - 20
+     - The combiner's three-operand 36-bit accumulate is the second class of
+       setup misses.
+     - medium
+     - Registered pair sum, the accumulate one step later, operands held while
+       a node waits for its offer.
+     - global route report, bench, coverage, mutants
+     - fixed (a450af3)
+   * - 21
+     - No run freezes the field combiner, so its freeze branch is the one
+       uncovered branch.
+     - medium
+     - Directed phase of ``+test=edges`` with the field ring full and the floor
+       held.
+     - ``+test=edges``, coverage
+     - fixed (bfa2020): 216 of 216 branches
+   * - 22
+     - The pending row on the locked cell count is not a miss: the lock's
+       62,000 cells are the size check's planned size.
+     - low
+     - The size at freeze and its reason are stated in the specification, and
+       the row is withdrawn.
+     - specification, RTL freeze
+     - fixed (08de4f4)
+   * - 23
+     - ``make signoff``, the definition of signed off, has never run end to
+       end in one command.
+     - medium
+     - The closing run is one ``make signoff`` from a clean checkout with an
+       empty build folder.
+     - run record of the closing run
+     - see the runs records
 
 These plan figures were recomputed in the review and hold:
 

@@ -63,12 +63,13 @@ clock-skew:
 	$(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR),)
 
 # A placed database has no tree and must fail. Two delay cells at the head of one
-# control leaf must fail on the spread of the AXI registers.
+# control leaf must fail on the spread of the AXI registers and of the domain.
 clock-skew-bad:
 	! $(call clock_skew_run,build/fcc/place.odb,$(CLOCK_SKEW_DIR)_no_tree,)
 	grep -q "FAIL: core_clk has no clock tree" $(CLOCK_SKEW_DIR)_no_tree/clock_skew_slow.log
 	! $(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR)_delayed_leaf,delay_leaf)
 	grep -q "FAIL: axi_\* register .* from the ctrl_clk mean" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
+	grep -q "FAIL: ctrl_clk register clock arrivals spread" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
 
 # floorplan rows
 # Rows across the whole core, as they stand before the macro stage cuts them,

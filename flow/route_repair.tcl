@@ -14,6 +14,20 @@ dict for {corner scale} $corner_capacitance {
 }
 report_corner_timing route_repair_before
 
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Instances and net connections before the repair, so that only the nets that
 # it touches lose their wires.
 proc instance_states {} {
@@ -48,6 +62,48 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations 300 -verb
 # Sign-off times one corner at a time and read hold 0.05 ns worse than this
 # two-corner session on an SRAM data pin, hence the margin.
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# strong drivers for long routes
+# repair_design sizes a net's buffering from its estimated route, but a net that
+# goes round a macro can be several times longer in the routing (a 150 um net
+# was routed round a field bank and reached 4.27 ns at a weak driver). Every net
+# still over a slew or capacitance limit with the extracted parasitics gets a
+# strong buffer beside its driver, which then drives only that buffer.
+set strong_buffer sg13g2_buf_8
+proc limit_violations {} {
+    set text ""
+    # with_output_to_variable runs its body in a scope of its own and hides its
+    # errors, so the report is captured directly.
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner
+        append text [sta::redirect_string_end]
+    }
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            error "route_repair: no pin $pin_name in the limit report"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] ne "CLOCK"} {
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+set strong_count 0
+foreach net [limit_violations] {
+    set net_name [$net getName]
+    set source [driver $net]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} continue
+    lassign [centre $source] x y
+    incr strong_count
+    insert_buffer -buffer_cell $strong_buffer -net [get_nets $net_name] -location [list [microns $x] [microns $y]] \
+        -buffer_name strong_driver$strong_count -net_name strong_net$strong_count
+}
+puts "route_repair: $strong_count nets over a limit get a strong driver"
 detailed_placement
 check_placement -verbose
 

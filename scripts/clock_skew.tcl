@@ -18,6 +18,10 @@ set port_share_plain 0.02
 set port_floor_plain 0.30
 set port_share_macros 0.03
 set port_floor_macros 0.50
+# Register clock arrivals within each domain stay within this spread at the slow
+# corner, so that no path loses more than this to the tree.
+set spread_bound 0.25
+set spread_corner slow
 # The kit's Liberty fanout limit, which the tree keeps as well.
 set tree_fanout_limit 8
 
@@ -309,6 +313,10 @@ if {[catch {
         say [format "%s insertion delay at %d registers: min %.3f ns, mean %.3f ns, max %.3f ns, spread %.3f ns" \
             $clock [llength $times] [tcl::mathfunc::min {*}$times] [dict get $means $clock] \
             [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        if {$corner eq $spread_corner && $spread > $spread_bound} {
+            fail [format "%s register clock arrivals spread %.3f ns, bound %.2f ns" $clock $spread $spread_bound]
+        }
         if {[dict exists $macro_pins $clock]} {
             set times [dict get $macro_pins $clock]
             say [format "%s insertion delay at %d macros: min %.3f ns, max %.3f ns" \
