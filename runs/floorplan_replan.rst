@@ -34,8 +34,7 @@ check-floorplan's unit regions read:
 
     FAIL: u_column_accumulator      87137 um2 of cells,   7.2% outside accumulator and south_east and corridor (at most 5%), such as u_column_accumulator/_6102_ at (1020, 497)
     FAIL: u_register_file           97920 um2 of cells,  20.5% outside south_east and corridor (at most 15%), such as u_register_file/place15003 at (1267, 550)
-    FAIL: u_field_combiner          77259 um2 of cells,  32.8% outside combiner and corridor (at most 25%), such as u_field_combiner/place14985 at (811, 739)
-    FAIL: u_shot_interpolator      286670 um2 of cells,  24.5% outside interpolator and corridor (at most 10%), such as u_shot_interpolator/place14844 at (1210, 1075)
+    FAIL: u_shot_interpolator      286670 um2 of cells,  22.6% outside interpolator and corridor (at most 10%), such as u_shot_interpolator/place14844 at (1210, 1075)
 
 Placement slack was -0.03 ns (ideal clocks) on a density-ingest multiplier.
 The band is now soft-blocked like the mouths between neighbouring banks, and
@@ -93,23 +92,28 @@ check-floorplan's unit regions on the placed database:
     ok:   region interpolator (1005 484) to (2328 905), 550705 um2 of rows
     ok:   region south_east   (899 8) to (2328 345), 481017 um2 of rows
     ok:   region corridor     (899 8) to (1005 905), 94843 um2 of rows
+    ok:   region corridor     (810 602) to (1005 905), 58692 um2 of rows
     ok:   region band         (15 1044) to (2328 1164), 272031 um2 of rows
     ok:   u_column_accumulator      87118 um2 of cells,   0.0% outside accumulator and south_east and corridor (at most 5%)
     ok:   u_density_ingest          91712 um2 of cells,   0.0% outside south_east and corridor (at most 5%)
-    ok:   u_register_file           98255 um2 of cells,   9.8% outside south_east and corridor (at most 15%)
-    ok:   u_field_combiner          77422 um2 of cells,  22.2% outside combiner and corridor (at most 25%)
-    ok:   u_shot_interpolator      287660 um2 of cells,   6.9% outside interpolator and corridor (at most 10%)
+    ok:   u_register_file           98255 um2 of cells,   8.8% outside south_east and corridor (at most 15%)
+    ok:   u_field_combiner          77422 um2 of cells,  12.0% outside combiner and corridor and interpolator (at most 15%)
+    ok:   u_shot_interpolator      287660 um2 of cells,   4.7% outside interpolator and corridor (at most 10%)
     ok:   u_deflection_pipe         18333 um2 of cells,   7.7% outside band (at most 10%)
 
-The cells outside their regions are the registers and buffers at the ends of
-planned buses. The combiner's node registers (``sums``, ``input_row``) sit
-beside the accumulator's outputs in the accumulator channel, and its write
-data (``output_data``) beside the pins of the lower field banks. The register
-file's stripe settings and order counter sit in the interpolator's channel,
-reached by AXI4-Lite from the south. The interpolator's output queue stands
-in the gap between the upper field banks, and some deflection buffers below
-the band's mouth. The limits per unit are set from these causes with a few
-points of margin; the first run's placement fails on four units.
+The cells outside their regions are the registers, buffers and small logic
+at the ends of planned buses. The combiner's node registers (``sums``,
+``input_row``) sit beside the accumulator's outputs in the accumulator
+channel, and its ring-rule logic (``middle_row``, ``late_row``,
+``output_row``) beside the shot sideband pins in the south-east. Its writes
+go to the field banks, whose pins face the interpolator's channel, so that
+channel counts as one of its regions. The register file's stripe settings and
+order counter sit in the interpolator's channel, reached by AXI4-Lite from the
+south. The interpolator's output queue stands in the gap between the upper
+field banks, and some deflection buffers below the band's mouth. The limits
+per unit are set from these causes with a few points of margin. On the CI
+run's placement at four threads (e95dfc5 with the pipelined accumulate) the
+combiner read 11.3% and the register file 7.2%.
 
 What was not checked: the figures above come from global-route parasitics;
 detailed routing, extraction and sign-off of this floorplan are in the runs

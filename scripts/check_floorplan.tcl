@@ -6,14 +6,16 @@ set fault [expr {[info exists ::env(FCC_FLOORPLAN_FAULT)] ? $::env(FCC_FLOORPLAN
 set problems {}
 # Share of a unit's cell area, in percent, that may stand outside its planned
 # regions. The registers and buffers at the ends of planned buses stand outside:
-# the combiner's node registers beside the accumulator and its write data at the
-# lower field banks, the register file's stripe settings beside the
-# interpolator, and the interpolator's output queue in the gap above it.
+# the combiner's node registers beside the accumulator and its ring-rule logic
+# beside the shot sideband pins, the register file's stripe settings beside the
+# interpolator, and the interpolator's output queue in the gap above it. The
+# combiner writes the field banks, whose pins face the interpolator's channel,
+# so that channel is one of its regions.
 set region_spill_limits {
     u_column_accumulator 5
     u_density_ingest 5
     u_register_file 15
-    u_field_combiner 25
+    u_field_combiner 15
     u_shot_interpolator 10
     u_deflection_pipe 10
 }
@@ -385,19 +387,24 @@ proc check_unit_regions {} {
     set field_lower [macro_box u_shot_interpolator $field_master 2]
 
     set sum_right [expr {[lindex $sum_upper 2] + $halo}]
+    set weight_right [expr {[lindex $weight_lower 2] + $halo}]
     set field_left [expr {[lindex $field_lower 0] - $halo}]
+    set north_bottom [expr {[lindex $weight_upper 1] - $halo}]
+    # Each region is a list of boxes. The corridor runs beside the partial-sum
+    # block and then, wider, beside the lower weight bank.
     set regions [dict create \
-        accumulator [list $cx1 [expr {[lindex $sum_lower 3] + $halo}] $sum_right [expr {[lindex $sum_upper 1] - $halo}]] \
-        combiner [list $cx1 [expr {[lindex $weight_lower 3] + $halo}] $field_left [expr {[lindex $weight_upper 1] - $halo}]] \
-        interpolator [list $field_left [expr {[lindex $field_lower 3] + $halo}] $cx2 [expr {[lindex $field_upper 1] - $halo}]] \
-        south_east [list $sum_right $cy1 $cx2 [expr {[lindex $field_lower 1] - $halo}]] \
-        corridor [list $sum_right $cy1 $field_left [expr {[lindex $weight_upper 1] - $halo}]] \
-        band [list $cx1 [expr {[lindex $field_upper 3] + $halo}] $cx2 $cy2]]
+        accumulator [list [list $cx1 [expr {[lindex $sum_lower 3] + $halo}] $sum_right [expr {[lindex $sum_upper 1] - $halo}]]] \
+        combiner [list [list $cx1 [expr {[lindex $weight_lower 3] + $halo}] $field_left $north_bottom]] \
+        interpolator [list [list $field_left [expr {[lindex $field_lower 3] + $halo}] $cx2 $north_bottom]] \
+        south_east [list [list $sum_right $cy1 $cx2 [expr {[lindex $field_lower 1] - $halo}]]] \
+        corridor [list [list $sum_right $cy1 $field_left $north_bottom] \
+            [list $weight_right [expr {[lindex $sum_upper 3] + $halo}] $field_left $north_bottom]] \
+        band [list [list $cx1 [expr {[lindex $field_upper 3] + $halo}] $cx2 $cy2]]]
     set planned {
         u_column_accumulator {accumulator south_east corridor}
         u_density_ingest {south_east corridor}
         u_register_file {south_east corridor}
-        u_field_combiner {combiner corridor}
+        u_field_combiner {combiner corridor interpolator}
         u_shot_interpolator {interpolator corridor}
         u_deflection_pipe {band}
     }
@@ -417,9 +424,10 @@ proc check_unit_regions {} {
         dict set totals $unit [expr {([dict exists $totals $unit] ? [dict get $totals $unit] : 0.0) + $area}]
         set home 0
         foreach region [dict get $planned $unit] {
-            if {[inside [dict get $regions $region] $x $y]} {
-                set home 1
-                break
+            foreach box [dict get $regions $region] {
+                if {[inside $box $x $y]} {
+                    set home 1
+                }
             }
         }
         if {!$home} {
@@ -430,8 +438,10 @@ proc check_unit_regions {} {
         }
     }
 
-    dict for {region box} $regions {
-        note [format "region %-12s (%.0f %.0f) to (%.0f %.0f), %.0f um2 of rows" $region {*}$box [row_area $box]]
+    dict for {region boxes} $regions {
+        foreach box $boxes {
+            note [format "region %-12s (%.0f %.0f) to (%.0f %.0f), %.0f um2 of rows" $region {*}$box [row_area $box]]
+        }
     }
     set wrong 0
     dict for {unit homes} $planned {
