@@ -51,8 +51,9 @@ proc input_clock_net {inst} {
     error "cts: [$inst getName] has no clock input"
 }
 
-# The net just below the clock gate or the tree's root that a clock net hangs
-# from.
+# The net of the first buffer below the clock gate or the port that a clock
+# net hangs from. A gate itself is too weak for more loads: with the far groups
+# on its own output, a gate drove 0.19 pF once routed.
 proc branch_top {net} {
     while {1} {
         set source [driver $net]
@@ -64,7 +65,8 @@ proc branch_top {net} {
             return $net
         }
         set above [input_clock_net $inst]
-        if {[driver $above] eq "NULL"} {
+        set above_source [driver $above]
+        if {$above_source eq "NULL" || [string match sg13g2_slgcp* [[[$above_source getInst] getMaster] getName]]} {
             return $net
         }
         set net $above

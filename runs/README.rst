@@ -126,3 +126,39 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - DRC and LVS pass
      - 24 checks pass; 52.16 mW
+   * - `re-planned floorplan, band open <floorplan_replan.rst>`_
+     - 08de4f4
+     - placement
+     - -0.03 (ideal clocks)
+     - -
+     - -
+     - -
+     - -
+     - interpolator 22.6% outside its regions; stopped
+   * - `re-planned floorplan <floorplan_replan.rst>`_, tree of 092b1d4
+     - 08de4f4
+     - global route
+     - -0.248
+     - -3.3
+     - -0.082
+     - 0
+     - -
+     - 43,527 cells
+   * - `clock balance, first sizing <clock_balance.rst>`_
+     - draft before e95dfc5
+     - global route
+     - -0.616
+     - -27.6
+     - -0.117
+     - 0
+     - -
+     - register arrivals 2.14 to 3.32 ns
+   * - `clock balance <clock_balance.rst>`_
+     - e95dfc5
+     - clock tree
+     - +0.134
+     - 0
+     - +0.029
+     - -
+     - -
+     - spread 0.225 ns (core), 0.319 ns (ctrl)
