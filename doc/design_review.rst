@@ -219,7 +219,9 @@ findings:
        repeaters, and every early gate and leaf delayed to one common target
        by a chain of small buffers.
      - ``make clock-skew`` (crossing bound and a 0.25 ns spread bound)
-     - see signoff/pending
+     - open: clock-pin slew met (134.9 ps), but routed spread 0.790 ns
+       (core) and 0.834 ns (ctrl), crossing -0.696 ns (e95dfc5); listed in
+       signoff/pending
    * - 19
      - The interpolator's ``stage4_fraction_x`` drives 0.176 pF through a
        five-buffer tree (1.7 ns) into the six multiply-adds of stage 5.
@@ -234,7 +236,8 @@ findings:
      - Registered pair sum, the accumulate one step later, operands held while
        a node waits for its offer.
      - global route report, bench, coverage, mutants
-     - fixed (a450af3)
+     - fixed (a450af3): at the first closing run the accumulate is off the
+       list of failing paths
    * - 21
      - No run freezes the field combiner, so its freeze branch is the one
        uncovered branch.
@@ -258,7 +261,8 @@ findings:
      - The closing run is one ``make signoff`` from a clean checkout with an
        empty build folder.
      - run record of the closing run
-     - see the runs records
+     - done once (e95dfc5): SIGNOFF FAIL, 26 checks pass, slack, clocks and
+       electrical open, record failed on the old figures
 
 These plan figures were recomputed in the review and hold:
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage eco_repair
+load_stage antenna
 read_corner_setup 1
 
 # final views

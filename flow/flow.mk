@@ -37,13 +37,12 @@ GLOBAL_ROUTE_KEY := $(call chain_hash,$(CTS_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(
 DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/detail_route.tcl)
 ROUTE_REPAIR_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/route_repair.tcl)
 ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(FLOW_DIR)/antenna.tcl)
-ECO_REPAIR_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/eco_repair.tcl)
-FINISH_KEY := $(call chain_hash,$(ECO_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
+FINISH_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
 
 STAMPS := $(BUILD)/stamps
 stamp = $(STAMPS)/$(1).$(2)
 
-.PHONY: synth floorplan place cts global_route detail_route route_repair antenna eco_repair finish
+.PHONY: synth floorplan place cts global_route detail_route route_repair antenna finish
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,pdn,$(PDN_KEY))
@@ -53,7 +52,6 @@ global_route: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY))
 detail_route: $(call stamp,detail_route,$(DETAIL_ROUTE_KEY))
 route_repair: $(call stamp,route_repair,$(ROUTE_REPAIR_KEY))
 antenna: $(call stamp,antenna,$(ANTENNA_KEY))
-eco_repair: $(call stamp,eco_repair,$(ECO_REPAIR_KEY))
 finish: $(call stamp,finish,$(FINISH_KEY))
 
 $(BUILD)/synth.v: $(call stamp,synth,$(SYNTH_KEY))
@@ -101,8 +99,7 @@ $(eval $(call openroad_stage,global_route,$(GLOBAL_ROUTE_KEY),$(call stamp,cts,$
 $(eval $(call openroad_stage,detail_route,$(DETAIL_ROUTE_KEY),$(call stamp,global_route,$(GLOBAL_ROUTE_KEY))))
 $(eval $(call openroad_stage,route_repair,$(ROUTE_REPAIR_KEY),$(call stamp,detail_route,$(DETAIL_ROUTE_KEY))))
 $(eval $(call openroad_stage,antenna,$(ANTENNA_KEY),$(call stamp,route_repair,$(ROUTE_REPAIR_KEY))))
-$(eval $(call openroad_stage,eco_repair,$(ECO_REPAIR_KEY),$(call stamp,antenna,$(ANTENNA_KEY))))
-$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,eco_repair,$(ECO_REPAIR_KEY))))
+$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,antenna,$(ANTENNA_KEY))))
 
 # stream
 # KLayout reads the routed DEF with the kit's cell and SRAM layouts. Its layer

@@ -162,3 +162,21 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - spread 0.225 ns (core), 0.319 ns (ctrl)
+   * - `first closing run <closing_run.rst>`_, make signoff from a clean checkout
+     - e95dfc5
+     - GDS, views, sign-off
+     - -0.215
+     - -0.25
+     - +0.033
+     - 0
+     - 0 router, DRC and LVS pass
+     - 45,514 cells, 0.784 mm2 of cells, 58.78%; 26 checks pass; 55.11 mW
+   * - `second closing run <closing_run.rst>`_
+     - 2c874ae
+     - route repair (eco_repair stopped on RSZ-0074)
+     - -0.471 (before repair)
+     - -1.7
+     - -
+     - 0
+     - -
+     - withdrawn stage
