@@ -65,6 +65,7 @@ signoff:
 	$(call signoff_step,utilization,$(MAKE) utilization)
 	$(call signoff_step,check-supply-sources,$(MAKE) check-supply-sources SUPPLY_SOURCES_DB=build/fcc/final.odb)
 	$(call signoff_step,check-pin-order,$(MAKE) check-pin-order)
+	$(call signoff_step,eco-revision,$(MAKE) eco-signoff ECO_BASE=build/fcc)
 	grep -h "^SIGNOFF " $(SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(SIGNOFF_DIR)/summary.txt
 	cat $(SIGNOFF_DIR)/summary.txt
 	! grep -q " FAIL$$" $(SIGNOFF_DIR)/summary.txt
@@ -205,8 +206,9 @@ eco-count-bad: $(ECO_STAMP)
 
 # ECO revision's sign-off
 # The ECO layout on the base layout of ECO_BASE, the sign-off command on the ECO
-# configuration, the cell count and the own checks that read a layout, with a
-# summary as make signoff gives for the base.
+# configuration, the cell count, the own checks that read a layout, and the
+# revision's hand-off views and pin order, with a summary as make signoff gives
+# for the base. make signoff runs it last, on the base layout that it has built.
 ECO_SIGNOFF_DIR := build/signoff/eco
 ECO_SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
     $(ECO_SIGNOFF_DIR)/full/report.json
@@ -231,6 +233,8 @@ eco-signoff:
 	    SCAN_SHIFT_DIR=$(ECO_DIR)/checks/scan_shift)
 	$(call eco_signoff_step,clock-skew,$(MAKE) clock-skew CLOCK_SKEW_DB=$(ECO_DIR)/final.odb \
 	    CLOCK_SKEW_DIR=$(ECO_DIR)/checks/clock_skew)
+	$(call eco_signoff_step,views,$(MAKE) views VIEWS_LAYOUT=$(ECO_DIR))
+	$(call eco_signoff_step,check-pin-order,$(MAKE) check-pin-order VIEWS_LAYOUT=$(ECO_DIR))
 	grep -h "^SIGNOFF " $(ECO_SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(ECO_SIGNOFF_DIR)/summary.txt
 	cat $(ECO_SIGNOFF_DIR)/summary.txt
 	! grep -q " FAIL$$" $(ECO_SIGNOFF_DIR)/summary.txt
