@@ -214,9 +214,9 @@ Within a node interval the read-modify-writes go in order of increasing
 coarse row, read at cycles 0, 1, 4 and 5 and written two cycles after their
 read (cycles 2, 3, 6 and 7). Read data is registered beside the bank, and the
 next cycle adds the term and selects between the sum and the first term of a
-new row at the bank's data pins. In the ECO revision the add is 25 bits wide
-and its carry sets all 24 sum bits ahead of the select, so the limited sum
-is both written back and emitted. The four addresses of one node differ in
+new row at the bank's data pins. In the ECO revision the add is 25 bits wide,
+and a partial sum that has reached the limit is kept as its wrapped sum with
+a limit mark in bit 24 of the bank word (see ECO logic). The four addresses of one node differ in
 slot, and consecutive nodes differ in column, so no read hits an address
 whose write is pending. An assertion in the unit checks this in every
 simulation.
@@ -810,13 +810,33 @@ ECO logic
 ~~~~~~~~~
 
 Each of the four accumulator loops adds the read word and the term in 25
-bits. The carry sets the 24 sum bits to ones in front of the select at the
-bank's data pins, and the same limited sum feeds the coarse-sum register. The
-loop's path from the read register through the add and the select to the
-macro pins therefore gains one gate and the carry's fan-out to 24 bits, and
-must still close in one core cycle. A sum counts as an overflow only in a
-cycle in which it is written back (a write that is not a first term) or
-emitted, because in other cycles the read register can hold a stale word.
+bits. A partial sum that has reached 2^24 - 1 is held there, but the limit is
+not written into the 24 sum bits inside the loop: each bank word carries a
+limit mark in bit 24, which the base revision writes as zero and never reads.
+The loop writes back the wrapped 24-bit sum with the mark set to the carry of
+the add or the mark of the word read (a first term is written with the mark
+clear), the read register gains the mark as its 25th bit, and the coarse-sum
+register gains it as a flop of its own, loaded when the sum is emitted. The
+coarse sum leaves the loop as its 24 bits ORed with its mark, so the field
+combiner receives 2^24 - 1 for every partial sum at the limit, as if every
+add had saturated. The low 24 bits of a marked word are never used.
+
+This places the limit where the cycle has room for it. In the base, the
+add's sum bits reach the coarse-sum register with 0.50 ns to spare at the
+slow corner and pass 1.25 ns of hold delay cells on their way to the bank's
+data pins. A first layout of the ECO that set all 24 sum bits from the carry
+ahead of the select missed setup by 0.79 ns there (the carry drove 24 OR
+gates through fan-out buffers). With the mark, the carry drives the mark's
+data pin, the coarse mark and the flag alone, and the OR of the 24 bits sits
+between the coarse-sum register and the field combiner's input register,
+whose path holds no logic in the base.
+
+An add saturates when its exact sum exceeds 2^24 - 1: for an unmarked word
+when the carry is set, and for a marked word when the term is not zero, so
+that the flag is set exactly as if the stored words themselves were held at
+2^24 - 1. A sum counts as an overflow only in a cycle in which it is written
+back (a write that is not a first term) or emitted, because in other cycles
+the read register can hold a stale word.
 
 The flag is kept in four flops of the column accumulator, one beside each
 loop, on the ungated ``core_clk`` and reset by the core reset. The next state
@@ -845,9 +865,9 @@ that the control domain needs to sample it.
      - One-cycle pulse in the core domain when a write to ``STATUS`` with bit
        11 set takes effect.
 
-The ECO therefore adds five flops, the four flag flops in the core domain and
-the clear bit of the command word in the control domain, where the
-requirements estimated one. Write-one-to-clear needs the clear bit, because
+The ECO therefore adds thirteen flops: in the core domain, the four flag flops
+and the read and coarse limit marks of each loop; in the control domain, the
+clear bit of the command word. The requirements estimated one. Write-one-to-clear needs the clear bit, because
 the clear must cross with the command like the clears of the other flags.
 
 ECO size
@@ -909,7 +929,7 @@ Frozen for the ECO
 
 The ECO is made on the routed database of the base revision, with the clock
 tree, the macro placement and the base placement frozen, and at most 300
-cells added or moved. The five new flops join existing clock leaves and scan
+cells added or moved. The thirteen new flops join existing clock leaves and scan
 chains of their own domains. The base revision provides for this as follows:
 
 - ``STATUS`` bit 11 is reserved in the base revision and reads zero.

@@ -48,58 +48,91 @@
      assign coarse_column = coarse_column_register;
  
 +    // A sum counts as an overflow only when it is written back or emitted. In
-+    // other cycles the read register can hold a stale word, whose carry means
-+    // nothing.
++    // other cycles the read register can hold a stale word, whose carry and
++    // mark mean nothing.
 +    wire sum_used = (write_now & !first_term) | emit_now;
 +    wire [3:0] bank_overflow;
 +
      // one loop per basis
      genvar basis;
      generate
-@@ -299,6 +308,7 @@
+@@ -298,7 +307,10 @@
+             reg  [23:0] outer_term;
              reg  [23:0] inner_term;
              reg  [23:0] read_register;
++            reg         read_mark;
              reg  [23:0] coarse_sum;
++            reg         coarse_mark;
 +            reg         overflow_register;
              wire [31:0] read_data;
  
              fcc_clock_gate u_outer_clock_gate (
-@@ -331,9 +341,11 @@
+@@ -326,34 +338,67 @@
+ 
+             // The read register has no enable and no logic at its input,
+             // because the bank's read access leaves little of the cycle.
+-            // The bank holds its output between reads.
++            // The bank holds its output between reads. Bit 24 of a bank word
++            // is the limit mark: the partial sum has reached 2^24 - 1, and its
++            // low 24 bits are then not read.
+             always @(posedge clk) begin
                  read_register <= read_data[23:0];
++                read_mark <= read_data[24];
              end
  
-+            // the carry of the add saturates the sum at 2^24 - 1
++            // A partial sum at the limit stays there. The limit is kept as the
++            // mark beside the wrapped sum, in the bank and in the coarse-sum
++            // register, and applied where the coarse sum leaves the loop, so
++            // that the carry of the add drives the mark alone and not every
++            // sum bit.
              wire [23:0] term = use_inner ? inner_term : outer_term;
 -            wire [23:0] sum = read_register + term;
 -            wire [23:0] write_value = first_term ? term : sum;
 +            wire [24:0] sum = {1'b0, read_register} + {1'b0, term};
-+            wire [23:0] saturated_sum = sum[23:0] | {24{sum[24]}};
-+            wire [23:0] write_value = first_term ? term : saturated_sum;
++            wire        at_limit = read_mark | sum[24];
++            wire [24:0] write_value = first_term ? {1'b0, term} : {at_limit, sum[23:0]};
++
++            // An add saturates when the exact sum exceeds 2^24 - 1: from a
++            // marked partial sum, whenever the term is not zero.
++            wire        saturates = read_mark ? |term : sum[24];
  
              fcc_sram_512x32 u_bank (
                  .clk(clk),
-@@ -345,15 +357,29 @@
+                 .read_enable(read_now),
+                 .write_enable(write_now),
+                 .address(address),
+-                .write_data({8'd0, write_value}),
++                .write_data({7'd0, write_value}),
+                 .read_data(read_data)
              );
  
              always @(posedge coarse_clock) begin
 -                coarse_sum <= sum;
-+                coarse_sum <= saturated_sum;
++                coarse_sum <= sum[23:0];
++            end
++
++            // the coarse sum's mark, on the loop's clock with the emit as its enable
++            always @(posedge clk) begin
++                if (emit_now)
++                    coarse_mark <= at_limit;
              end
  
-             assign coarse_sums[24*basis +: 24] = coarse_sum;
+-            assign coarse_sums[24*basis +: 24] = coarse_sum;
++            assign coarse_sums[24*basis +: 24] = coarse_sum | {24{coarse_mark}};
  
+-            wire unused_bits = &{1'b0, read_data[31:24]};
 +            // Each loop keeps its own sticky flag beside it, so that no carry
 +            // has to cross to the other loops within the cycle.
 +            always @(posedge clk) begin
 +                if (!reset_n)
 +                    overflow_register <= 1'b0;
 +                else
-+                    overflow_register <= (sum_used & sum[24]) | (overflow_register & !overflow_clear);
++                    overflow_register <= (sum_used & saturates) | (overflow_register & !overflow_clear);
 +            end
 +
 +            assign bank_overflow[basis] = overflow_register;
 +
-             wire unused_bits = &{1'b0, read_data[31:24]};
++            wire unused_bits = &{1'b0, read_data[31:25]};
          end
      endgenerate
  

@@ -684,9 +684,38 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set setup_iterations 300
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $setup_iterations \
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations $setup_iterations \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -skip_size_down -skip_vt_swap \
     -skip_crit_vt_swap -skip_last_gasp -verbose
+detailed_placement
+
+# Hold repair on the same nets, with the same margin as the route repair. A new
+# path into a bank's data pin, such as the limit mark's, starts at a flop or a
+# control register a few gates away, and the bank's clock comes late, so it
+# needs delay cells that the base has on every sum bit. The cells that it adds
+# are new cells and are counted with them. The base cells are let go for it,
+# since a buffer in front of a held cell stops the resizer: hold repair only
+# inserts buffers, and the held nets and locked places keep the base as it is.
+foreach inst $held_insts {
+    $inst setDoNotTouch 0
+    set held_inst($inst) 1
+}
+set before_repair [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -verbose
+foreach inst [$block getInsts] {
+    if {![info exists is_new($inst)] && ![info exists held_inst($inst)]} {
+        set is_new($inst) 1
+        lappend new_insts $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![info exists repairable($net)] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+        set repairable($net) 1
+        lappend touched_nets $net
+    }
+}
+note "hold repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
 detailed_placement
 check_placement -verbose
 foreach net $held_nets {
