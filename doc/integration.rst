@@ -11,8 +11,9 @@ Views
 
 ``make views`` writes the hand-off views of one revision into the folder
 ``views`` beside its routed layout. The base revision's views go to
-``build/fcc/views/``, and those of the ECO revision to ``build/eco/views/``
-with ``make views VIEWS_LAYOUT=build/eco``. Every file of one folder
+``build/fcc/views/``, and those of the ECO revision to
+``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
+``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
 Until the block is signed off, the views come from a layout that misses setup
 at the slow corner, and they serve for trial integration only.
@@ -98,7 +99,7 @@ from the die's lower left corner.
    * - ``width_um``, ``height_um``
      - Size of the shape
 
-``make check-pin-order`` (with ``VIEWS_LAYOUT=build/eco`` for the ECO
+``make check-pin-order`` (with ``VIEWS_LAYOUT=build/eco/fcc`` for the ECO
 revision) confirms that every pin shape of the LEF is in the file with the same
 layer, position, edge and direction, and that every row of the file is in the
 LEF.
@@ -133,8 +134,13 @@ with this allowance added to the uncertainty between the clocks. The timing
 models contain no path between the two clocks, so chip timing cannot check
 the bound through them, and the chip's clock tree must keep it.
 
-The bound applies at the pins. The block's two trees are built to one
-insertion delay, so aligned pins give aligned registers. The models give each
+The bound applies at the pins. The block's two trees are built towards one
+insertion delay, but they do not meet it: on the base revision's layout of
+the fourth closing run the registers of the two clocks differ in arrival by
+up to 0.43 ns at the slow corner, against the project's own bound of
+0.10 ns, which stays open (README). The crossings are timed inside the
+block with the real trees, so this difference is in their signed-off timing,
+not in the chip's budget. The models give each
 clock its own latency to the earliest and latest register, and these differ
 between the clocks. A chip tree that balances the block's registers through
 the models' latencies would move the pins apart, so the two pins must be
@@ -315,7 +321,7 @@ made on the base revision's routed database.
      - ECO revision
    * - Views
      - ``build/fcc/views/``
-     - ``build/eco/views/``
+     - ``build/eco/fcc/views/``
    * - Partial sums
      - Wrap modulo 2\ :sup:`24`
      - Saturate
@@ -324,7 +330,8 @@ made on the base revision's routed database.
      - Sticky overflow flag in that bit (interface chapter, Registers)
    * - Scan
      - Eight chains
-     - The flag's flop joins an existing chain, which grows by one
+     - The ECO's thirteen new flops join existing chains beside them, which
+       grow by one flop for each
 
 The ports, the outline, the pin positions and the macro placement are the
 same in both, so the two pin order files are expected to be equal. The GDS,

@@ -466,8 +466,12 @@ Overflow flag
 
 ``OVERFLOW`` is set when any partial sum of a stripe, in any basis, coarse
 row or column, would exceed 2^24 - 1. It is set at the ``core_clk``
-edge that writes the limited sum into its bank or emits it as a coarse node.
-That edge comes no later than the emission of the coarse node, so the flag is
+edge that writes the limited sum into its bank or emits it as a coarse node,
+and again at each later edge of the stripe that writes back or emits that
+held sum, whatever its term. A clear taken between the overflow and the last
+use of the held sum is therefore followed by the flag set again, without a
+new overflow: the flag reports that the stripe's output still carries a sum
+held at the limit. The first of these edges comes no later than the emission of the coarse node, so the flag is
 set before ``BUSY`` falls at the end of the stripe. While ``BUSY`` is high,
 a read of ``STATUS`` can find the flag of that stripe set or not yet set.
 

@@ -831,10 +831,18 @@ data pin, the coarse mark and the flag alone, and the OR of the 24 bits sits
 between the coarse-sum register and the field combiner's input register,
 whose path holds no logic in the base.
 
-An add saturates when its exact sum exceeds 2^24 - 1: for an unmarked word
-when the carry is set, and for a marked word when the term is not zero, so
-that the flag is set exactly as if the stored words themselves were held at
-2^24 - 1. A sum counts as an overflow only in a cycle in which it is written
+The flag's set condition is the limit itself: a sum at the limit (its carry
+set, or its word marked) that is written back or emitted sets it. This is the
+add that first exceeds 2^24 - 1, and then each later use of the held sum in
+the same stripe, whatever its term, so a stripe sets the flag exactly when
+one of its adds exceeds the limit, and a clear during the stripe is followed
+by a new set while a held sum is still used (interface chapter, Overflow
+flag). Setting the flag only from adds whose exact sum exceeds the limit
+would need a test of each loop's 24-bit term for zero, about 36 cells more,
+which with the rest exceeded the ECO's limit of 300 cells on the first
+layout of this scheme.
+
+A sum counts as an overflow only in a cycle in which it is written
 back (a write that is not a first term) or emitted, because in other cycles
 the read register can hold a stale word.
 
@@ -867,8 +875,9 @@ that the control domain needs to sample it.
 
 The ECO therefore adds thirteen flops: in the core domain, the four flag flops
 and the read and coarse limit marks of each loop; in the control domain, the
-clear bit of the command word. The requirements estimated one. Write-one-to-clear needs the clear bit, because
-the clear must cross with the command like the clears of the other flags.
+clear bit of the command word. The requirements estimated one.
+Write-one-to-clear needs the clear bit, because the clear must cross with the
+command like the clears of the other flags.
 
 ECO size
 ~~~~~~~~
@@ -890,9 +899,9 @@ shot interpolator, whose RTL is the same in both revisions.
      - Flops added
    * - ``fcc_column_accumulator``
      - 5,502
-     - 5,781
-     - +279
-     - 4
+     - 5,999
+     - +497
+     - 12
    * - ``fcc_register_file``
      - 3,662
      - 3,795
@@ -900,8 +909,8 @@ shot interpolator, whose RTL is the same in both revisions.
      - 1
    * - ``fcc_shot_interpolator``
      - 16,288
-     - 16,154
-     - -134
+     - 16,202
+     - -86
      - 0
    * - Other units, wrappers and clock gates
      - 12,217
@@ -910,19 +919,19 @@ shot interpolator, whose RTL is the same in both revisions.
      - 0
    * - Total
      - 37,669
-     - 37,947
-     - +278
-     - 5
+     - 38,213
+     - +544
+     - 13
 
-Mapped alone by Yosys and ABC with the slow library and an 8.7 ns delay
-target, the changed logic is 48 cells more per loop than the base loop's add
-and select (192 for four), 7 cells for a flag of one flop, and 6 cells for
-the clear bit with its flop and the read of bit 11, about 205 in all. The flag
-of four flops adds three flops and an OR of four to that. On the
-routed database the change needs fewer, because the base adders stay in place
-and only gain a carry and one OR per sum bit. That estimate is about 26 cells
-per loop and about 120 in all, before hold buffers and tie cells. The limit
-is 300 cells added or moved.
+The ECO column is the synthesis of the patch of commit 35a1255, as the ECO
+layout stage makes it. The whole-unit difference of the column accumulator
+is mostly remapping. On the routed database the base adders stay in place,
+and each loop gains only the carry of its add, the mark logic (the mark's
+select, the test of the term for zero, the flag's next state), its three
+flops and the 24 OR gates at the coarse sum's output with their fan-out
+buffers: about 50 cells a loop and about 210 in all with the clear bit,
+before hold cells. The counts of the routed ECO are in the runs records. The
+limit is 300 cells added or moved.
 
 Frozen for the ECO
 ~~~~~~~~~~~~~~~~~~

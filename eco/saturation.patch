@@ -67,7 +67,7 @@
              wire [31:0] read_data;
  
              fcc_clock_gate u_outer_clock_gate (
-@@ -326,34 +338,67 @@
+@@ -326,34 +338,65 @@
  
              // The read register has no enable and no logic at its input,
              // because the bank's read access leaves little of the cycle.
@@ -91,10 +91,6 @@
 +            wire [24:0] sum = {1'b0, read_register} + {1'b0, term};
 +            wire        at_limit = read_mark | sum[24];
 +            wire [24:0] write_value = first_term ? {1'b0, term} : {at_limit, sum[23:0]};
-+
-+            // An add saturates when the exact sum exceeds 2^24 - 1: from a
-+            // marked partial sum, whenever the term is not zero.
-+            wire        saturates = read_mark ? |term : sum[24];
  
              fcc_sram_512x32 u_bank (
                  .clk(clk),
@@ -122,12 +118,14 @@
  
 -            wire unused_bits = &{1'b0, read_data[31:24]};
 +            // Each loop keeps its own sticky flag beside it, so that no carry
-+            // has to cross to the other loops within the cycle.
++            // has to cross to the other loops within the cycle. It is set by
++            // every sum at the limit that is written back or emitted: the add
++            // that exceeds 2^24 - 1, and each later use of the held sum.
 +            always @(posedge clk) begin
 +                if (!reset_n)
 +                    overflow_register <= 1'b0;
 +                else
-+                    overflow_register <= (sum_used & saturates) | (overflow_register & !overflow_clear);
++                    overflow_register <= (sum_used & at_limit) | (overflow_register & !overflow_clear);
 +            end
 +
 +            assign bank_overflow[basis] = overflow_register;

@@ -525,6 +525,43 @@ proc distance {inst other} {
     return [expr {abs($x - $other_x) + abs($y - $other_y)}]
 }
 
+# A new flop's constant pins, its reset among them, are tied as in the base,
+# where each flop has a tie cell of its own. A pin whose new tie cell drives it
+# alone is moved to the tie net of the same pin of the register that the flop
+# follows, and the new tie cell is taken out, so that the flops add no ties.
+proc tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set shared_ties 0
+proc share_ties {inst best} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set tie [tie_driver $net]
+        if {$tie eq "NULL" || ![info exists ::is_new($tie)] || [llength [$net getITerms]] != 2} continue
+        set base_iterm [$best findITerm [[$iterm getMTerm] getName]]
+        if {$base_iterm eq "NULL" || [$base_iterm getNet] eq "NULL"} continue
+        set base_net [$base_iterm getNet]
+        set base_tie [tie_driver $base_net]
+        if {$base_tie eq "NULL" || [[$base_tie getMaster] getName] ne [[$tie getMaster] getName]} continue
+        $iterm disconnect
+        join_net $iterm $base_net
+        set ::new_insts [lsearch -all -inline -exact -not $::new_insts $tie]
+        set ::new_nets [lsearch -all -inline -exact -not $::new_nets $net]
+        unset ::is_new($tie)
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        set ::swept($net) 1
+        incr ::shared_ties
+    }
+}
+
 foreach inst $new_registers {
     set name [$inst getName]
     set clock_value [net_value p $register_clock($name)]
@@ -555,7 +592,9 @@ foreach inst $new_registers {
     join_net $next [output_net $inst Q]
     note [format "register %s on leaf %s after %s (%.1f um away), before %s" $name [$leaf getName] \
         [$best getName] [microns [distance $inst $best]] [[$next getInst] getName]]
+    share_ties $inst $best
 }
+note "$shared_ties tie cells of new flops replaced by the tie cells of the registers that they follow"
 
 # fan-out trees
 # The loads that the edits put on one net, such as a carry that limits 24 sum
