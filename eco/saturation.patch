@@ -43,20 +43,26 @@
  );
  
      reg        starting;
-@@ -286,6 +289,12 @@
+@@ -286,6 +289,18 @@
      assign coarse_row = coarse_row_register;
      assign coarse_column = coarse_column_register;
  
-+    // A sum counts as an overflow only when it is written back or emitted. In
-+    // other cycles the read register can hold a stale word, whose carry and
-+    // mark mean nothing.
-+    wire sum_used = (write_now & !first_term) | emit_now;
++    // The overflow flag is set from the coarse mark of an emitted sum, in the
++    // cycle after its emission. A partial sum at the limit stays there until
++    // it is emitted, and every partial sum of a stripe is emitted, so a stripe
++    // sets the flag exactly when one of its adds exceeds 2^24 - 1; the carry
++    // itself then feeds only the bank and the coarse mark.
++    reg        emitted;
 +    wire [3:0] bank_overflow;
++
++    always @(posedge clk) begin
++        emitted <= emit_now;
++    end
 +
      // one loop per basis
      genvar basis;
      generate
-@@ -298,7 +307,10 @@
+@@ -298,7 +313,10 @@
              reg  [23:0] outer_term;
              reg  [23:0] inner_term;
              reg  [23:0] read_register;
@@ -67,7 +73,7 @@
              wire [31:0] read_data;
  
              fcc_clock_gate u_outer_clock_gate (
-@@ -326,34 +338,65 @@
+@@ -326,34 +344,63 @@
  
              // The read register has no enable and no logic at its input,
              // because the bank's read access leaves little of the cycle.
@@ -105,27 +111,25 @@
              always @(posedge coarse_clock) begin
 -                coarse_sum <= sum;
 +                coarse_sum <= sum[23:0];
-+            end
-+
+             end
+ 
+-            assign coarse_sums[24*basis +: 24] = coarse_sum;
 +            // the coarse sum's mark, on the loop's clock with the emit as its enable
 +            always @(posedge clk) begin
 +                if (emit_now)
 +                    coarse_mark <= at_limit;
-             end
- 
--            assign coarse_sums[24*basis +: 24] = coarse_sum;
-+            assign coarse_sums[24*basis +: 24] = coarse_sum | {24{coarse_mark}};
++            end
  
 -            wire unused_bits = &{1'b0, read_data[31:24]};
-+            // Each loop keeps its own sticky flag beside it, so that no carry
-+            // has to cross to the other loops within the cycle. It is set by
-+            // every sum at the limit that is written back or emitted: the add
-+            // that exceeds 2^24 - 1, and each later use of the held sum.
++            assign coarse_sums[24*basis +: 24] = coarse_sum | {24{coarse_mark}};
++
++            // Each loop keeps its own sticky flag beside it, set by each
++            // emitted sum at the limit.
 +            always @(posedge clk) begin
 +                if (!reset_n)
 +                    overflow_register <= 1'b0;
 +                else
-+                    overflow_register <= (sum_used & at_limit) | (overflow_register & !overflow_clear);
++                    overflow_register <= (emitted & coarse_mark) | (overflow_register & !overflow_clear);
 +            end
 +
 +            assign bank_overflow[basis] = overflow_register;

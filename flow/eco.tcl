@@ -739,6 +739,86 @@ foreach inst $held_insts {
     $inst setDoNotTouch 0
     set held_inst($inst) 1
 }
+
+# strong drivers
+# Setup repair above only sizes, and a new gate of drive 1 has no larger size
+# in the library for most functions. On the first layout of the mark scheme
+# each loop's carry came from an o21ai_1 placed between its adder and its
+# loads, which drove 64 fF in 1.02 ns and missed setup at the overflow flag by
+# 0.71 ns. Each new cell of drive 1 or 2 whose output has less than
+# strong_slack of setup slack at the slow corner and more than strong_cap of
+# estimated wire is moved to the centre of the cells that drive its inputs,
+# and gets a buf_8 beside it that drives its loads, as the route repair does
+# for weak drivers of long nets.
+set strong_slack 0.3
+set strong_cap 0.015
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc input_centre {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set source [net_driver [$iterm getNet]]
+        if {$source eq "NULL"} continue
+        lassign [pin_center $source] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+estimate_parasitics -placement
+set slow_scene [sta::find_scene slow]
+set weak_nets {}
+foreach inst $new_insts {
+    set master [$inst getMaster]
+    if {![regexp {_[12]$} [$master getName]] || [is_register [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            error "eco: no pin for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack > $strong_slack} continue
+        set capacitance [expr {[[get_nets -of_objects $pin] wire_capacitance $slow_scene max] * 1e12}]
+        if {$capacitance > $strong_cap} {
+            lappend weak_nets [list $inst [$iterm getNet] $slack $capacitance]
+        }
+    }
+}
+set strong_count 0
+foreach entry $weak_nets {
+    lassign $entry inst net slack capacitance
+    set centre [input_centre $inst]
+    if {[llength $centre]} {
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+    }
+    lassign [$inst getLocation] x y
+    incr strong_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list [microns $x] [microns $y]] \
+        -buffer_name eco_strong_driver$strong_count -net_name eco_strong_net$strong_count
+    note [format "strong driver for %s (%s, slack %.3f ns, %.1f fF of wire)" [$net getName] \
+        [[$inst getMaster] getName] $slack [expr {$capacitance * 1000}]]
+}
+note "$strong_count strong drivers"
+detailed_placement
+
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
@@ -754,7 +834,7 @@ foreach net [$block getNets] {
         lappend touched_nets $net
     }
 }
-note "hold repair added [expr {[llength [$block getInsts]] - $before_repair}] cells"
+note "hold repair added [expr {[llength [$block getInsts]] - $before_repair}] cells, strong drivers $strong_count"
 detailed_placement
 check_placement -verbose
 foreach net $held_nets {
