@@ -330,7 +330,7 @@ made on the base revision's routed database.
      - Sticky overflow flag in that bit (interface chapter, Registers)
    * - Scan
      - Eight chains
-     - The ECO's thirteen new flops join existing chains beside them, which
+     - The ECO's fourteen new flops join existing chains beside them, which
        grow by one flop for each
 
 The ports, the outline, the pin positions and the macro placement are the

@@ -465,23 +465,23 @@ Overflow flag
 ~~~~~~~~~~~~~
 
 ``OVERFLOW`` is set when any partial sum of a stripe, in any basis, coarse
-row or column, would exceed 2^24 - 1. It is set at the ``core_clk``
-edge that writes the limited sum into its bank or emits it as a coarse node,
-and again at each later edge of the stripe that writes back or emits that
-held sum, whatever its term. A clear taken between the overflow and the last
-use of the held sum is therefore followed by the flag set again, without a
-new overflow: the flag reports that the stripe's output still carries a sum
-held at the limit. The first of these edges comes no later than the emission of the coarse node, so the flag is
-set before ``BUSY`` falls at the end of the stripe. While ``BUSY`` is high,
-a read of ``STATUS`` can find the flag of that stripe set or not yet set.
+row or column, would exceed 2^24 - 1. Such a sum is held at the limit, and
+the flag is set at the ``core_clk`` edge after the one that emits it as a
+coarse node: for an add at the emission, one cycle after that add, and for
+an add in a written-back sum, when that sum is emitted, up to three density
+rows later (the last two coarse rows are emitted after the last density
+row). Every partial sum of a stripe is emitted before ``BUSY`` falls
+at the end of the stripe, so the flag of a stripe is set by then. While
+``BUSY`` is high, a read of ``STATUS`` can find the flag of that stripe set
+or not yet set.
 
 The flag is cleared only by a write to ``STATUS`` with bit 11 set, or by a
 core reset. A stripe start leaves it unchanged. The clear acts at the next
 ``core_clk`` edge after the ``ctrl_clk`` edge that takes the write, and a
-limited sum written or emitted at that same edge leaves the flag set, so no
-overflow is lost. Bits 8 to 11 clear independently: a write of 0x800 leaves
-``ORDER_ERROR``, ``FRAMING_ERROR`` and ``START_ERROR`` unchanged, and a write
-of 0x700 leaves ``OVERFLOW`` unchanged.
+flag set at that same edge stays set, so no overflow is lost. Bits 8 to 11
+clear independently: a write of 0x800 leaves ``ORDER_ERROR``,
+``FRAMING_ERROR`` and ``START_ERROR`` unchanged, and a write of 0x700 leaves
+``OVERFLOW`` unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -826,34 +826,29 @@ add's sum bits reach the coarse-sum register with 0.50 ns to spare at the
 slow corner and pass 1.25 ns of hold delay cells on their way to the bank's
 data pins. A first layout of the ECO that set all 24 sum bits from the carry
 ahead of the select missed setup by 0.79 ns there (the carry drove 24 OR
-gates through fan-out buffers). With the mark, the carry drives the mark's
-data pin, the coarse mark and the flag alone, and the OR of the 24 bits sits
-between the coarse-sum register and the field combiner's input register,
-whose path holds no logic in the base.
+gates through fan-out buffers). With the mark, the carry drives only the
+mark's data pin and the coarse mark, and the OR of the 24 bits sits between
+the coarse-sum register and the field combiner's input register, whose path
+holds no logic in the base.
 
-The flag's set condition is the limit itself: a sum at the limit (its carry
-set, or its word marked) that is written back or emitted sets it. This is the
-add that first exceeds 2^24 - 1, and then each later use of the held sum in
-the same stripe, whatever its term, so a stripe sets the flag exactly when
-one of its adds exceeds the limit, and a clear during the stripe is followed
-by a new set while a held sum is still used (interface chapter, Overflow
-flag). Setting the flag only from adds whose exact sum exceeds the limit
-would need a test of each loop's 24-bit term for zero, about 36 cells more,
-which with the rest exceeded the ECO's limit of 300 cells on the first
-layout of this scheme.
-
-A sum counts as an overflow only in a cycle in which it is written
-back (a write that is not a first term) or emitted, because in other cycles
-the read register can hold a stale word.
+The overflow flag is set from registers only: in the cycle after an emission,
+by the coarse mark that the emission loaded. A partial sum at the limit stays
+there until it is emitted, and every partial sum of a stripe is emitted
+within the stripe, so a stripe sets the flag exactly when one of its adds
+exceeds 2^24 - 1, as in the reference model. An overflow in a written-back
+add sets the flag when its partial sum is emitted, up to three density rows
+later. Set directly from the carry of each written-back or emitted
+add, the flag's next state took the carry across the accumulator: on the
+second layout of the mark scheme its flop stood 800 um from the adder, next
+to the register file that sends the clear, and missed setup by 0.82 ns.
 
 The flag is kept in four flops of the column accumulator, one beside each
 loop, on the ungated ``core_clk`` and reset by the core reset. The next state
-of each is its own loop's overflow or (flop and not clear), and
+of each is (emitted and coarse mark) or (flop and not clear), where emitted is
+the accumulator's emit delayed by one cycle in a flop of its own, and
 ``overflow_flag`` is the OR of the four. This is the same function as one flop
-set by the OR of the four carries, so a set still wins over a clear in the
-same cycle. One flop would need the carries of all four loops within the cycle of
-the add that makes them, and the banks' origins lie 457 um apart in x and
-393 um apart in y. The clear
+set by the OR of the four loops, so a set still wins over a clear in the same
+cycle. The clear
 is a fourth bit of the command word that already carries the clears of the
 other sticky flags from the control domain, and is taken by the core once per
 command in the same way. The control domain reads the flag directly, as it
@@ -873,9 +868,9 @@ that the control domain needs to sample it.
      - One-cycle pulse in the core domain when a write to ``STATUS`` with bit
        11 set takes effect.
 
-The ECO therefore adds thirteen flops: in the core domain, the four flag flops
-and the read and coarse limit marks of each loop; in the control domain, the
-clear bit of the command word. The requirements estimated one.
+The ECO therefore adds fourteen flops: in the core domain, the four flag
+flops, the read and coarse limit marks of each loop and the delayed emit; in
+the control domain, the clear bit of the command word. The requirements estimated one.
 Write-one-to-clear needs the clear bit, because the clear must cross with the
 command like the clears of the other flags.
 
@@ -901,7 +896,7 @@ shot interpolator, whose RTL is the same in both revisions.
      - 5,502
      - 5,999
      - +497
-     - 12
+     - 13
    * - ``fcc_register_file``
      - 3,662
      - 3,795
@@ -921,7 +916,7 @@ shot interpolator, whose RTL is the same in both revisions.
      - 37,669
      - 38,213
      - +544
-     - 13
+     - 14
 
 The ECO column is the synthesis of the patch of commit 35a1255, as the ECO
 layout stage makes it. The whole-unit difference of the column accumulator
@@ -938,7 +933,7 @@ Frozen for the ECO
 
 The ECO is made on the routed database of the base revision, with the clock
 tree, the macro placement and the base placement frozen, and at most 300
-cells added or moved. The thirteen new flops join existing clock leaves and scan
+cells added or moved. The fourteen new flops join existing clock leaves and scan
 chains of their own domains. The base revision provides for this as follows:
 
 - ``STATUS`` bit 11 is reserved in the base revision and reads zero.

@@ -752,6 +752,11 @@ foreach inst $held_insts {
 # for weak drivers of long nets.
 set strong_slack 0.3
 set strong_cap 0.015
+# Also any such output whose slew at the slow corner exceeds strong_slew on
+# the placement's estimate: on the third layout a nor3_1 that rebuilds
+# command_toggle's next state read 0.94 ns here and 2.62 ns once routed, over
+# the limit of 2.507 ns.
+set strong_slew 0.8
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -794,9 +799,10 @@ foreach inst $new_insts {
             error "eco: no pin for [$inst getName]/[[$iterm getMTerm] getName]"
         }
         set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack > $strong_slack} continue
+        set slew [get_property $pin slew_max]
         set capacitance [expr {[[get_nets -of_objects $pin] wire_capacitance $slow_scene max] * 1e12}]
-        if {$capacitance > $strong_cap} {
+        if {($slack ne "" && $slack <= $strong_slack && $capacitance > $strong_cap) || ($slew ne "" && $slew > $strong_slew)} {
+            set slack [expr {$slack eq "" ? "none" : [format %.3f $slack]}]
             lappend weak_nets [list $inst [$iterm getNet] $slack $capacitance]
         }
     }
@@ -813,7 +819,7 @@ foreach entry $weak_nets {
     incr strong_count
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list [microns $x] [microns $y]] \
         -buffer_name eco_strong_driver$strong_count -net_name eco_strong_net$strong_count
-    note [format "strong driver for %s (%s, slack %.3f ns, %.1f fF of wire)" [$net getName] \
+    note [format "strong driver for %s (%s, slack %s ns, %.1f fF of wire)" [$net getName] \
         [[$inst getMaster] getName] $slack [expr {$capacitance * 1000}]]
 }
 note "$strong_count strong drivers"

@@ -218,3 +218,63 @@ buffers, might take up to about 0.4 ns of that (an estimate from the gate's
 0.72 ns into 107 fF; not tried), which alone would not close the 0.79 ns. The rest of
 the ECO sign-off (DRC, LVS, IR, gate-level simulation, mutants on the patched
 RTL) was not run on this base, and the ECO's hand-off views were not written.
+
+Fifth base: the limit mark
+--------------------------
+
+The base of these layouts is the routed layout of ``make signoff`` from a
+clean checkout of a08bec6 (flow 70 minutes on eight threads; the flow's last
+report read setup +0.322 ns at slow and hold +0.031 ns at fast, as in the
+fourth closing run). Each ECO layout below ran on it on eight threads, as
+
+::
+
+    make eco-layout ECO_BASE=<fifth base> ECO_DIR=build/eco/tN FCC_THREADS=8
+
+The patch was changed so that the carry of each loop's add no longer sets
+the 24 sum bits inside the loop: a partial sum at the limit is written back
+wrapped, with a limit mark in bit 24 of its bank word, and the mark is
+applied where the coarse sum leaves the loop (the specification's ECO logic
+section). ``make eco-test`` passed on each version of the patch (bench 16 of
+16, coverage, 722 saturated shots).
+
+First layout (35a1255): the flag was set from each written-back or emitted
+add whose exact sum exceeded the limit, which for a marked word needs a test
+of the term for zero. 291 new cells, 13 of them flops and 13 tie cells for
+their reset pins, 18 fan-out buffers, 12 cells from repair_design and 6 hold
+cells: 327 cells added, over the limit of 300. The script's own timing on
+its extraction read setup -0.711 ns at slow at bank 0's flag flop. (This run
+is not otherwise usable: the script file was edited while it ran, and the
+run stopped with an error in its last reports.)
+
+Second layout (e9c10ac): the flag was set by every written-back or emitted
+sum at the limit (no test of the term), and each new flop took the tie cell
+of the register that it follows in its scan chain instead of one of its own.
+245 new cells (13 ties then removed), 18 fan-out buffers, 12 from
+repair_design, 6 hold cells: 268 added and 2 removed. Setup -0.821 ns at
+slow (-1.497 ns in all), again at bank 0's flag flop. The path shows why:
+
+::
+
+     2    0.019    0.333    0.362    8.629 ^ u_column_accumulator/_8447_/Y (sg13g2_o21ai_1)
+     1    0.047    0.660    0.705    9.334 v u_column_accumulator/eco_cell_34/Y (sg13g2_nand3_1)
+     3    0.066    1.032    1.137   10.471 ^ u_column_accumulator/eco_cell_3/Y (sg13g2_o21ai_1)
+     1    0.048    0.435    0.618   11.090 v u_column_accumulator/eco_cell_408/Y (sg13g2_nand2_2)
+     1    0.009    0.147    0.230   11.319 ^ u_column_accumulator/eco_cell_397/Y (sg13g2_a21oi_2)
+                   0.147    0.001   11.320 ^ u_column_accumulator/bank[0].overflow_register$_SDFF_PN0_/D
+
+The adder's last base gate stands at x = 275 um, the carry gates at 321 and
+540 um, the flag's next-state gates at 798 and 1105 um, and the flag flop at
+1077 um: the flag's next state also takes the clear from the register file
+and the shared write-back condition, and the first positions (the mean of
+each cell's pins) pulled the chain towards them. Weak gates of drive 1 then
+drove 47 to 66 fF each.
+
+Two changes followed (f8b19e0). The flag is now set from registers only, by
+the coarse mark of each emitted sum in the cycle after its emission; since a
+partial sum at the limit stays there until it is emitted, a stripe still
+sets the flag exactly when one of its adds exceeds the limit, and the carry
+drives only the mark's data pin and the coarse mark. And the script gives
+each new cell of drive 1 or 2 on a path with less than 0.3 ns of slack and
+more than 15 fF of estimated wire a buf_8 beside it, after moving it to the
+centre of the cells that drive its inputs.
