@@ -424,7 +424,18 @@ while {[llength $pending]} {
         odb::dbNet_destroy $net
     }
 }
-set touched_nets [lsort -unique [lmap net $touched_nets {expr {[info exists swept($net)] ? [continue] : $net}}]]
+# Lists of database objects are put in the order of their names, since the
+# handles' own order follows memory addresses, which differ from run to run.
+proc by_name {objects} {
+    set keyed [lmap object $objects {list [$object getName] $object}]
+    return [lmap entry [lsort -unique -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc unswept {nets} {
+    return [lmap net $nets {expr {[info exists ::swept($net)] ? [continue] : $net}}]
+}
+
+set touched_nets [by_name [unswept $touched_nets]]
 note "[llength $new_insts] new cells, [llength $new_registers] of them registers, $inserted_cells inserted after base nets, $reused_nets routed nets reused, $inverted_nets inverted, [llength $removed_cells] cells removed"
 foreach entry $removed_cells {
     note "removed $entry"
@@ -622,8 +633,7 @@ proc load_groups {iterms} {
 }
 
 set tree_buffers 0
-foreach net [lsort -unique [concat $new_nets $touched_nets]] {
-    if {[info exists swept($net)]} continue
+foreach net [by_name [unswept [concat $new_nets $touched_nets]]] {
     set is_new_net [expr {$net in $new_nets}]
     set branch_loads {}
     foreach iterm [$net getITerms] {
@@ -728,7 +738,10 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_iterations $setup_it
     -skip_crit_vt_swap -skip_last_gasp -verbose
 detailed_placement
 
-# Hold repair on the same nets, with the same margin as the route repair. A new
+# Hold repair on the same nets, with a margin of 0.1 ns, twice the route
+# repair's: on the fourth layout the scan path from a new flag flop to the next
+# flop of its chain (a wire alone, between leaves 0.23 ns apart) read more than
+# 0.05 ns here and +0.008 ns at sign-off once routed. A new
 # path into a bank's data pin, such as the limit mark's, starts at a flop or a
 # control register a few gates away, and the bank's clock comes late, so it
 # needs delay cells that the base has on every sum bit. The cells that it adds
@@ -827,7 +840,7 @@ detailed_placement
 
 set before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 foreach inst [$block getInsts] {
     if {![info exists is_new($inst)] && ![info exists held_inst($inst)]} {
         set is_new($inst) 1
@@ -863,15 +876,14 @@ connect_supplies
 # The touched nets lose their wires and are routed again. Every other wire stays
 # as the base has it, though the detailed router may still move some of them.
 set rerouted 0
-foreach net [lsort -unique $touched_nets] {
-    if {[info exists swept($net)]} continue
+foreach net [by_name [unswept $touched_nets]] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rerouted
     }
 }
-note "$rerouted nets unrouted, [llength [lsort -unique $touched_nets]] touched"
+note "$rerouted nets unrouted, [llength [by_name [unswept $touched_nets]]] touched"
 global_route -end_incremental
 
 set route_drc $build/reports/eco_route_drc.rpt
