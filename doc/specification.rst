@@ -894,8 +894,8 @@ shot interpolator, whose RTL is the same in both revisions.
      - Flops added
    * - ``fcc_column_accumulator``
      - 5,502
-     - 5,999
-     - +497
+     - 5,904
+     - +402
      - 13
    * - ``fcc_register_file``
      - 3,662
@@ -904,8 +904,8 @@ shot interpolator, whose RTL is the same in both revisions.
      - 1
    * - ``fcc_shot_interpolator``
      - 16,288
-     - 16,202
-     - -86
+     - 16,215
+     - -73
      - 0
    * - Other units, wrappers and clock gates
      - 12,217
@@ -914,18 +914,19 @@ shot interpolator, whose RTL is the same in both revisions.
      - 0
    * - Total
      - 37,669
-     - 38,213
-     - +544
+     - 38,131
+     - +462
      - 14
 
-The ECO column is the synthesis of the patch of commit 35a1255, as the ECO
+The ECO column is the synthesis of the patch of commit f8b19e0, as the ECO
 layout stage makes it. The whole-unit difference of the column accumulator
 is mostly remapping. On the routed database the base adders stay in place,
 and each loop gains only the carry of its add, the mark logic (the mark's
-select, the test of the term for zero, the flag's next state), its three
-flops and the 24 OR gates at the coarse sum's output with their fan-out
-buffers: about 50 cells a loop and about 210 in all with the clear bit,
-before hold cells. The counts of the routed ECO are in the runs records. The
+select, the coarse mark's enable, the flag's next state), its three flops
+and the 24 OR gates at the coarse sum's output with their fan-out buffers.
+On the fourth ECO layout this came to 284 cells added and 2 removed, with
+16 fan-out buffers, 11 strong drivers and 5 hold cells among the added; the
+counts of each routed ECO are in the runs records. The
 limit is 300 cells added or moved.
 
 Frozen for the ECO

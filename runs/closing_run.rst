@@ -344,3 +344,41 @@ At typical the spreads are 0.420 and 0.213 ns, at fast 0.256 and 0.161 ns.
      - 3,124,446 um
    * - Coverage, mutants
      - lines and branches 100%; 29 of 30 and 20 of 20 killed
+
+Fifth run: make signoff of a08bec6 from a clean checkout
+---------------------------------------------------------
+
+``make signoff`` ran on a fresh clone of a08bec6 with an empty build folder
+and eight flow threads, with signoff 1.6d. Commit a08bec6 adds the ECO revision's
+sign-off to ``make signoff`` and changes no stage of the base. The flow took
+70 minutes; its last report read setup +0.322 ns at slow and hold +0.031 ns
+at fast, as the fourth run's did, and every sign-off figure below equals the
+fourth run's. Summary of the base's steps:
+
+::
+
+    step                   result
+    flow                   PASS
+    signoff                PASS
+    scan-shift             PASS
+    clock-skew             FAIL
+    xcheck                 PASS
+    check-async-pins       PASS
+    check-floorplan        PASS
+    utilization            PASS
+    check-supply-sources   PASS
+    check-pin-order        PASS
+    SIGNOFF PASS fcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``clock-skew`` failed with the fourth run's figures (spread 0.711 ns for
+``core_clk`` and 0.334 ns for ``ctrl_clk`` at slow, crossing +0.353 and
+-0.431 ns); scan-shift passed on 8 chains (930 shifts).
+
+While the flow ran, the clone was fast-forwarded twice (to e9c10ac and then
+be1bab1), which changed only the ECO's patch, the ECO script, the ECO's
+sign-off configuration and documents; none of them is an input of a base
+stage or of the base's sign-off. The run's last step, the ECO revision's
+sign-off, ran on the third ECO layout's script and patch and was stopped
+during its sign-off (runs/eco_layout.rst). The clone was then
+fast-forwarded to 50de884 and ``make eco-signoff`` ran again on the same base
+layout (below).

@@ -278,3 +278,63 @@ drives only the mark's data pin and the coarse mark. And the script gives
 each new cell of drive 1 or 2 on a path with less than 0.3 ns of slack and
 more than 15 fF of estimated wire a buf_8 beside it, after moving it to the
 centre of the cells that drive its inputs.
+
+Third layout (f8b19e0): 239 new cells (14 flops, their ties shared), 16
+fan-out buffers, 15 cells from repair_design, 7 strong drivers, 5 hold
+cells; ``eco-count`` passed with 284 cells changed (282 added, 2 removed, 0
+moved). Setup met: +0.135 ns at slow in the script's report, the worst path
+ending at bank 0's coarse mark. Sign-off's timing and frozen groups on it
+(``signoff run signoff/fcc_eco.toml --only timing,frozen``): frozen, slack,
+clocks and corners passed, electrical failed on one net:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_register_file/command_toggle$_SDFF_PN0_/D 2.623 ns (at most 2.507), u_register_file/eco_cell_319/Y 2.622 ns (at most 2.507)
+
+The nor3_1 that rebuilds ``command_toggle``'s next state was placed at the
+mean of its nets' pins, 225 um from the flop, pulled by the other loads of
+one of its input nets; the placement's estimate gave it 0.94 ns of slew. The
+ECO step of ``make signoff`` in the fifth closing run ran the same script and
+patch; its layout differs from this one in the order in which the fan-out
+buffers were created, and so in their names and in the routing (see below).
+Its ECO sign-off failed on the same slew item; lock, design, size,
+structure, crossings, placement, equiv, antenna, bench, frozen, coverage,
+parasitics, corners, grid, power, exceptions, constrained, clocks, sdc,
+macros, routing, lvs, gatesim and rtl passed on it. That run was stopped
+before its mutants, drc, ir, goals and record checks ended, since the layout
+was already replaced.
+
+Fourth layout (1779df1): a new weak cell also gets a strong driver when its
+output slew on the placement's estimate exceeds 0.8 ns (four more: the
+nor3_1 above, a nor2_1 and two buf_1 from repair_design). ``eco-count``:
+286 cells changed (284 added, 2 removed, 0 moved). Sign-off's timing and
+frozen groups:
+
+::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        30 of 31 items passed
+            fail pending/*: nothing fails under the pending row fcc_eco:slack: remove the row
+    PASS  corners      12 of 12 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: setup_slack_ns=0.13981 hold_slack_ns=0.007745
+
+Setup +0.140 ns at slow, hold +0.008 ns at fast. The hold path is the scan
+path from bank 3's flag flop, hung on a leaf of the density ingest 113 um
+from its chain neighbour, to the next flop of the chain: a wire alone,
+between leaves 0.23 ns apart. The ECO's own hold repair, with 0.05 ns of
+margin on the placement's estimate, had left it. The main figures of this
+layout were recorded for the ECO configuration
+(``signoff run signoff/fcc_eco.toml --record --only
+timing,power,placement,routing,size,bench``), and the pending row
+``fcc_eco:slack`` was withdrawn.
+
+Two changes followed (50de884): hold repair of the new nets with 0.1 ns of
+margin, and every list of database objects that the script walks in name
+order. The ECO step of the fifth closing run had created the same fan-out
+buffers as the third layout in another order, because the script sorted net
+handles, whose text follows memory addresses; in name order a run repeats.
