@@ -79,8 +79,11 @@ make finish gds  # clock tree, routing, repairs, antennas, fill and the GDS (abo
 make views       # GDS, LEF, Liberty per corner, netlist, SDC, SPEF and pin order in build/fcc/views/
 make eco-test    # the ECO revision's RTL (eco/saturation.patch on a copy): lock, design, bench, coverage
 make eco-layout  # the ECO revision placed and routed on the routed base layout in ECO_BASE (build/fcc)
-make eco-signoff # the ECO layout, the sign-off command on signoff/fcc_eco.toml, eco-count and own checks
-make signoff     # all of the above, then the sign-off command and every own check, with a summary
+make eco-signoff # the ECO layout, the sign-off command on signoff/fcc_eco.toml, eco-count, own checks,
+                 # and the ECO's views and pin order in build/eco/fcc/views/
+make signoff     # both revisions: flow and views, the sign-off command and every own check for the
+                 # base, then make eco-signoff on the base layout just built, with summaries in
+                 # build/signoff/summary.txt and build/signoff/eco/summary.txt
 ```
 
 The project's own checks, each shown failing on a bad input by its `-bad`
