@@ -223,8 +223,8 @@ findings:
        runs/clock_skew_third.rst, judged at global route only): clock-pin
        slew 128.5 ps and port registers within 0.281 ns of the mean, met at
        sign-off, but routed spread 0.711 ns (core) and 0.334 ns (ctrl) at
-       slow and crossing +0.353 / -0.431 ns (fourth closing run, 3c4b1a4);
-       listed in signoff/pending
+       slow and crossing +0.353 / -0.431 ns (fourth closing run, 3c4b1a4;
+       the fifth, a08bec6, gave the same figures); listed in signoff/pending
    * - 19
      - The interpolator's ``stage4_fraction_x`` drives 0.176 pF through a
        five-buffer tree (1.7 ns) into the six multiply-adds of stage 5.
@@ -264,9 +264,12 @@ findings:
      - The closing run is one ``make signoff`` from a clean checkout with an
        empty build folder.
      - run record of the closing run
-     - done four times; the fourth (clone of 62f0ac7 fast-forwarded to
+     - done five times; the fourth (clone of 62f0ac7 fast-forwarded to
        3c4b1a4 before its sign-off step) gave SIGNOFF PASS, 30 checks, with
-       the own clock-skew check failing (runs/closing_run.rst)
+       the own clock-skew check failing; the fifth (clone of a08bec6, which
+       signs off the ECO revision too) gave the same for the base, and its
+       ECO step ran again after fast-forwards of the ECO's script and records
+       (runs/closing_run.rst)
 
 These plan figures were recomputed in the review and hold:
 

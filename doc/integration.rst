@@ -15,8 +15,10 @@ Views
 ``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
-Until the block is signed off, the views come from a layout that misses setup
-at the slow corner, and they serve for trial integration only.
+The views of release 1.0 come from the fifth closing run (README): the base
+revision's from its base layout, the ECO revision's from the ECO layout made
+on that base. The project's own clock-skew check fails on both (Clocks,
+below).
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,7 @@ the bound through them, and the chip's clock tree must keep it.
 
 The bound applies at the pins. The block's two trees are built towards one
 insertion delay, but they do not meet it: on the base revision's layout of
-the fourth closing run the registers of the two clocks differ in arrival by
+the fourth and fifth closing runs the registers of the two clocks differ in arrival by
 up to 0.43 ns at the slow corner, against the project's own bound of
 0.10 ns, which stays open (README). The crossings are timed inside the
 block with the real trees, so this difference is in their signed-off timing,

@@ -252,3 +252,57 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - 276 cells changed (274 added, 2 removed); frozen, electrical, clocks pass
+   * - `fifth closing run <closing_run.rst>`_, make signoff from a clean checkout (base)
+     - a08bec6
+     - GDS, views, sign-off, release
+     - +0.322
+     - 0
+     - +0.044
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS, also with --release; figures equal the fourth run's; own clock-skew fails
+   * - `ECO, first layout of the limit mark <eco_layout.rst>`_
+     - 35a1255
+     - ECO routed (script's own timing)
+     - -0.711
+     - -1.8
+     - +0.030 (flow)
+     - -
+     - -
+     - 327 cells added, over the limit
+   * - `ECO, second layout <eco_layout.rst>`_
+     - e9c10ac
+     - ECO routed (script's own timing)
+     - -0.821
+     - -1.5
+     - +0.031 (flow)
+     - -
+     - -
+     - 270 cells changed; flag flop 800 um from its adder
+   * - `ECO, third layout <eco_layout.rst>`_
+     - f8b19e0
+     - ECO routed, sign-off timing and frozen
+     - +0.135 (flow)
+     - 0
+     - +0.025 (flow)
+     - -
+     - -
+     - 284 cells changed; one slew miss (2.62 ns at command_toggle)
+   * - `ECO, fourth layout <eco_layout.rst>`_
+     - 1779df1
+     - ECO routed, sign-off timing and frozen, recorded figures
+     - +0.140
+     - 0
+     - +0.008
+     - -
+     - -
+     - 286 cells changed; frozen, electrical, slack, clocks pass
+   * - `ECO, final layout in the fifth closing run <eco_layout.rst>`_
+     - 50de884 (layout), 3afe639 (sign-off)
+     - ECO routed, sign-off, views, release
+     - +0.134
+     - 0
+     - +0.044
+     - -
+     - DRC and LVS pass
+     - 290 cells changed (288 added, 2 removed, 0 moved); SIGNOFF PASS fcc_eco, also with --release; own clock-skew fails

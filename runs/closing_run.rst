@@ -382,3 +382,43 @@ sign-off, ran on the third ECO layout's script and patch and was stopped
 during its sign-off (runs/eco_layout.rst). The clone was then
 fast-forwarded to 50de884 and ``make eco-signoff`` ran again on the same base
 layout (below).
+
+ECO revision of the fifth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff`` in the clone, at 50de884 for its layout (eight threads)
+and at 3afe639 for its second sign-off, on the fifth run's base layout
+(runs/eco_layout.rst). Summary of the second run:
+
+::
+
+    step                   result
+    eco-layout             PASS
+    signoff                PASS
+    eco-count              PASS
+    scan-shift             PASS
+    clock-skew             FAIL
+    views                  PASS
+    check-pin-order        PASS
+    SIGNOFF PASS fcc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``clock-skew`` failed on the ECO layout as on the base (core_clk spread
+0.716 ns at slow, crossing +0.356 / -0.432 ns); scan-shift passed on the
+lengthened chains (8 chains, 936 shifts); eco-count passed (290 cells
+changed); the views and the pin order check passed.
+
+Release
+~~~~~~~
+
+``signoff run signoff/fcc.toml --release`` on the base layout (started at
+50de884) and ``signoff run signoff/fcc_eco.toml --release`` on the ECO
+layout (at 3afe639), each in the clone, gave:
+
+::
+
+    SIGNOFF PASS fcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fcc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO's release run read setup +0.134 ns at slow, hold +0.044 ns at fast,
+276 cells added by its frozen table, 54.32 mW, IR 0.13%, and mutants 29 of
+30 with every control mutant killed.

@@ -338,3 +338,35 @@ margin, and every list of database objects that the script walks in name
 order. The ECO step of the fifth closing run had created the same fan-out
 buffers as the third layout in another order, because the script sorted net
 handles, whose text follows memory addresses; in name order a run repeats.
+
+Final layout: make eco-signoff in the fifth closing run
+-------------------------------------------------------
+
+After the fast-forward to 50de884, ``make eco-signoff`` ran in the fifth
+closing run's clone on its base layout (eight threads). Its ECO layout:
+
+::
+
+    eco: 103 endpoints rebuilt from their base nets and 0 cells inserted after base nets in simulation, 103 and 0 proved
+    eco: 16 fan-out buffers
+    eco: repair_design added 15 cells
+    eco: 11 strong drivers
+    eco: hold repair added 9 cells, strong drivers 11
+    eco: setup slow worst   0.134 ns, total negative     0.000 ns
+    eco: hold  fast worst   0.031 ns, total negative     0.000 ns
+    ECO_COUNT PASS: 290 cells changed (288 added, 2 removed, 0 moved) against build/fcc/final.odb, limit 300
+
+Sign-off's ``frozen`` check counts 276 cells added (its goal
+``eco_cells_added_or_moved``, at most 300), 2 removed, none moved or resized,
+with the 14 new flops and the 2 removed gates as listed in the configuration.
+Its first sign-off passed 30 checks and failed ``record`` only, because the
+goal's figure had not been recorded (``--record`` with ``--only`` leaves
+goals out unless ``goals`` is named):
+
+::
+
+    SIGNOFF FAIL fcc_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The ECO configuration's figures were then recorded from this layout itself
+(3afe639), and ``make eco-signoff`` ran again; its layout stage was up to
+date, so the sign-off, the count and the own checks ran on the same layout.
