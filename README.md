@@ -43,7 +43,9 @@ hold +0.044 ns at fast. Its views are in build/eco/fcc/views/. The ECO's
 `make eco-signoff` in the fifth run's clone ran after the clone was
 fast-forwarded from a08bec6 to the ECO's final script (50de884) and records
 (3afe639), since the ECO step that `make signoff` started there ran an
-earlier script whose layout missed a slew limit (runs/closing_run.rst).
+earlier script whose layout missed a slew limit (runs/closing_run.rst). A
+single `make signoff` of 3afe639 from a clean checkout, both revisions in one
+command, has not been run.
 
 One own check fails on both revisions: the project's clock-skew check, whose
 0.10 ns crossing bound and 0.25 ns spread bound three attempts have not met
