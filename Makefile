@@ -110,6 +110,19 @@ picture:
 	LAYOUT_DB=$(LAYOUT_DB) LAYOUT_CSV=build/picture/layout.csv openroad -exit -no_init scripts/layout_dump.tcl
 	$(PYTHON) scripts/layout_picture.py build/picture/layout.csv $(LAYOUT_PNG)
 
+# clock tree picture: tree cells and clock gates over the placement, coloured by
+# their clock arrival at slow on the extracted slow parasitics
+TREE_DB ?= build/fcc/final.odb
+TREE_SPEF ?= build/fcc/final_slow.spef
+TREE_PNG ?= doc/images/fcc_clock_tree.png
+
+.PHONY: tree-picture
+
+tree-picture:
+	mkdir -p build/picture $(dir $(TREE_PNG))
+	TREE_DB=$(TREE_DB) TREE_SPEF=$(TREE_SPEF) TREE_CSV=build/picture/tree.csv openroad -exit -no_init scripts/tree_dump.tcl
+	$(PYTHON) scripts/tree_picture.py build/picture/tree.csv $(TREE_PNG)
+
 # functional ECO
 # The frozen RTL stays in rtl/. The ECO revision is the patch in eco/, applied to a
 # copy, and is synthesised from that copy into the ECO layout's folder.

@@ -2,7 +2,7 @@ CHECK_THREADS ?= 4
 CHECK_DIR ?= build/checks
 KIT_LIBRARIES = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: scan-shift scan-shift-bad clock-skew clock-skew-bad
+.PHONY: scan-shift scan-shift-bad clock-skew clock-skew-bad clock-skew-global-route
 
 # scan shift
 SCAN_SHIFT_DB ?= build/fcc/place.odb
@@ -49,10 +49,12 @@ CLOCK_SKEW_DB ?= build/fcc/cts.odb
 CLOCK_SKEW_DIR ?= $(CHECK_DIR)/clock_skew
 CLOCK_SKEW_CORNERS := slow typ fast
 
-# $(1): database, $(2): output folder, $(3): bad input to make from the database, or empty
+# $(1): database, $(2): output folder, $(3): bad input to make from the database, or empty,
+# $(4): parasitics (empty: extracted from routing or estimated from placement, or
+# global_route)
 define clock_skew_run
 	( mkdir -p $(2); status=0; for corner in $(CLOCK_SKEW_CORNERS); do \
-	    FCC_CHECK_DB=$(1) FCC_SKEW_CORNER=$$corner FCC_SKEW_DIR=$(2) FCC_SKEW_FAULT=$(3) \
+	    FCC_CHECK_DB=$(1) FCC_SKEW_CORNER=$$corner FCC_SKEW_DIR=$(2) FCC_SKEW_FAULT=$(3) FCC_SKEW_PARASITICS=$(4) \
 	    FCC_THREADS=$(CHECK_THREADS) timeout 900 openroad -no_init -exit scripts/clock_skew.tcl \
 	    > $(2)/clock_skew_$$corner.log 2>&1 || status=1; \
 	    grep "^clock_skew" $(2)/clock_skew_$$corner.log; \
@@ -61,6 +63,10 @@ endef
 
 clock-skew:
 	$(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR),)
+
+# The tree judged on the global route's parasitics, before detailed routing.
+clock-skew-global-route:
+	$(call clock_skew_run,build/fcc/global_route.odb,$(CLOCK_SKEW_DIR)_global_route,,global_route)
 
 # A placed database has no tree and must fail. Two delay cells at the head of one
 # control leaf must fail on the spread of the AXI registers and of the domain.
@@ -151,3 +157,16 @@ check-supply-sources-bad:
 	test $$(grep -c '^< *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -gt 0
 	test $$(grep -c '^< *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -eq $$(grep -c '^> *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt)
 	test $$(grep -c '^[<>]' $(SUPPLY_SOURCES_DIR)_moved/diff.txt) -eq $$(grep -c '^[<>] *\["TopMetal1"' $(SUPPLY_SOURCES_DIR)_moved/diff.txt)
+
+# power by group at typical with default activity, tree cells and hold cells of
+# a routed database
+POWER_DB ?= build/fcc/final.odb
+POWER_SPEF ?= build/fcc/final_typ.spef
+
+.PHONY: clock-power
+
+clock-power:
+	mkdir -p $(CHECK_DIR)
+	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) FCC_THREADS=$(CHECK_THREADS) timeout 900 \
+	    openroad -no_init -exit scripts/clock_power.tcl 2>&1 | tee $(CHECK_DIR)/clock_power.log
+	grep -q "^clock_power: .* hold cells" $(CHECK_DIR)/clock_power.log

@@ -7,6 +7,20 @@ set corner_libraries {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # The kit characterises its SRAMs at -55 C for the fast corner, not at -40 C.
 set corner_sram_libraries {slow slow_1p08V_125C fast fast_1p32V_m55C}
 
+# clock layers
+# The tree's nets above the leaves are routed on Metal4 and Metal5 from the tree
+# stage to the end, and estimated with those layers' values. With the platform's
+# clock wire value (2.5 ohm/um) the placed tree read its long nets up to 0.09 ns
+# a stage slower than they were once routed on Metal4 and Metal5 (about 0.9
+# ohm/um). Leaf nets route on the signal layers.
+set clock_layers {Metal4 Metal5}
+
+# global-route capacity
+# Detailed routing is most of the run and crowding Metal2 slows it, so the
+# lower layers keep more of their tracks free than the upper ones. The tree
+# stage's trial route uses the same values.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
 proc read_corner_libraries {} {
     define_corners {*}[dict keys $::corner_libraries]
     dict for {corner suffix} $::corner_libraries {
@@ -31,6 +45,7 @@ proc set_corner_rc {} {
             }
             $command -corner $corner {*}$arguments
         }
+        set_wire_rc -clock -corner $corner -layers $::clock_layers
     }
 }
 
@@ -51,7 +66,7 @@ proc read_corner_setup {built} {
     read_corner_libraries
     read_flow_sdc $built
     set_corner_rc
-    set_routing_layers -signal [join $::signal_layers -] -clock [join $::signal_layers -]
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
     set_global_routing_layer_adjustment [join $::signal_layers -] $::routing_adjustment
     set_dont_use $::dont_use_cells
 }

@@ -907,6 +907,30 @@ filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
 
+# new flops on the final placement: the distance to the buffer that drives their
+# leaf and to the flops before and after them in their scan chain
+proc scan_predecessor {iterm} {
+    while {1} {
+        set source [[$iterm getNet] getFirstOutput]
+        if {$source eq "NULL"} {
+            return NULL
+        }
+        set inst [$source getInst]
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set iterm [$inst findITerm A]
+    }
+}
+foreach inst $new_registers {
+    set leaf_buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set before [scan_predecessor [$inst findITerm SCD]]
+    set after [[scan_successor [[$inst findITerm Q] getNet]] getInst]
+    note [format "placed %s: leaf buffer %s %.1f um away, chain neighbours %s %.1f um and %s %.1f um away" \
+        [$inst getName] [$leaf_buffer getName] [microns [distance $inst $leaf_buffer]] \
+        [$before getName] [microns [distance $inst $before]] [$after getName] [microns [distance $inst $after]]]
+}
+
 save_stage final
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v

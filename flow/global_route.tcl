@@ -4,10 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 load_stage cts
 read_corner_setup 1
 
-# capacity
-# Detailed routing is most of the run and crowding Metal2 slows it, so the
-# lower layers keep more of their tracks free than the upper ones.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# capacity (layer_adjustments in flow/corners.tcl)
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -5,6 +5,10 @@ set corner [expr {[info exists ::env(FCC_SKEW_CORNER)] ? $::env(FCC_SKEW_CORNER)
 set report_dir [expr {[info exists ::env(FCC_SKEW_DIR)] ? $::env(FCC_SKEW_DIR) : "build/checks/clock_skew"}]
 set spef [expr {[info exists ::env(FCC_SKEW_SPEF)] ? $::env(FCC_SKEW_SPEF) : ""}]
 set fault [expr {[info exists ::env(FCC_SKEW_FAULT)] ? $::env(FCC_SKEW_FAULT) : ""}]
+# "global_route" reads a globally routed database with the parasitics of its
+# global route, with the platform's layer values and each corner's capacitance
+# scale, as the flow judges a tree before detailed routing.
+set parasitics [expr {[info exists ::env(FCC_SKEW_PARASITICS)] ? $::env(FCC_SKEW_PARASITICS) : ""}]
 
 # limits
 # The core-to-control bound is the 0.10 ns pin-to-pin allowance that the func SDC
@@ -223,7 +227,26 @@ if {[catch {
             break
         }
     }
-    if {$spef ne ""} {
+    if {$parasitics eq "global_route"} {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        set file [open $platform_dir/setRC.tcl]
+        set text [read $file]
+        close $file
+        foreach line [split $text \n] {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+            set index [lsearch -exact $arguments -capacitance]
+            if {$index >= 0 && [lsearch -exact $arguments -via] < 0} {
+                lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+            }
+            $command {*}$arguments
+        }
+        if {[catch {estimate_parasitics -global_routing} message]} {
+            error "no global route in $database: $message"
+        }
+        say "parasitics from the global route, capacitance x$scale"
+    } elseif {$parasitics ne ""} {
+        error "unknown parasitics '$parasitics', use global_route"
+    } elseif {$spef ne ""} {
         read_spef $spef
         say "parasitics from $spef"
     } elseif {$routed} {
