@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 load_stage route_repair
 
@@ -9,7 +10,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode sg13g2_antennanp
 set antenna_rounds 3
 set route_iterations 24
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set round 0
 while {[check_antennas -report_file $build/reports/antenna.rpt] && $round < $antenna_rounds} {
     if {$round == 0} {

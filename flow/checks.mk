@@ -70,12 +70,16 @@ clock-skew-global-route:
 
 # A placed database has no tree and must fail. Two delay cells at the head of one
 # control leaf must fail on the spread of the AXI registers and of the domain.
+# Read with global-route parasitics, a placed database has no route and must
+# fail.
 clock-skew-bad:
 	! $(call clock_skew_run,build/fcc/place.odb,$(CLOCK_SKEW_DIR)_no_tree,)
 	grep -q "FAIL: core_clk has no clock tree" $(CLOCK_SKEW_DIR)_no_tree/clock_skew_slow.log
 	! $(call clock_skew_run,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_DIR)_delayed_leaf,delay_leaf)
 	grep -q "FAIL: axi_\* register .* from the ctrl_clk mean" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
 	grep -q "FAIL: ctrl_clk register clock arrivals spread" $(CLOCK_SKEW_DIR)_delayed_leaf/clock_skew_slow.log
+	! $(call clock_skew_run,build/fcc/place.odb,$(CLOCK_SKEW_DIR)_no_route,,global_route)
+	grep -q "FAIL: the check could not run: no global route" $(CLOCK_SKEW_DIR)_no_route/clock_skew_slow.log
 
 # floorplan rows
 # Rows across the whole core, as they stand before the macro stage cuts them,
@@ -167,6 +171,6 @@ POWER_SPEF ?= build/fcc/final_typ.spef
 
 clock-power:
 	mkdir -p $(CHECK_DIR)
-	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) FCC_THREADS=$(CHECK_THREADS) timeout 900 \
+	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(CHECK_DIR) FCC_THREADS=$(CHECK_THREADS) timeout 900 \
 	    openroad -no_init -exit scripts/clock_power.tcl 2>&1 | tee $(CHECK_DIR)/clock_power.log
 	grep -q "^clock_power: .* hold cells" $(CHECK_DIR)/clock_power.log

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-load_stage antenna
+load_stage final_repair
 read_corner_setup 1
 
 # final views

@@ -36,13 +36,14 @@ CTS_KEY := $(call chain_hash,$(PLACE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DI
 GLOBAL_ROUTE_KEY := $(call chain_hash,$(CTS_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/detail_route.tcl)
 ROUTE_REPAIR_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/route_repair.tcl)
-ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(FLOW_DIR)/antenna.tcl)
-FINISH_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
+ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/antenna.tcl)
+FINAL_REPAIR_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/final_repair.tcl)
+FINISH_KEY := $(call chain_hash,$(FINAL_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
 
 STAMPS := $(BUILD)/stamps
 stamp = $(STAMPS)/$(1).$(2)
 
-.PHONY: synth floorplan place cts global_route detail_route route_repair antenna finish
+.PHONY: synth floorplan place cts global_route detail_route route_repair antenna final_repair finish
 
 synth: $(call stamp,synth,$(SYNTH_KEY))
 floorplan: $(call stamp,pdn,$(PDN_KEY))
@@ -52,6 +53,7 @@ global_route: $(call stamp,global_route,$(GLOBAL_ROUTE_KEY))
 detail_route: $(call stamp,detail_route,$(DETAIL_ROUTE_KEY))
 route_repair: $(call stamp,route_repair,$(ROUTE_REPAIR_KEY))
 antenna: $(call stamp,antenna,$(ANTENNA_KEY))
+final_repair: $(call stamp,final_repair,$(FINAL_REPAIR_KEY))
 finish: $(call stamp,finish,$(FINISH_KEY))
 
 $(BUILD)/synth.v: $(call stamp,synth,$(SYNTH_KEY))
@@ -99,7 +101,8 @@ $(eval $(call openroad_stage,global_route,$(GLOBAL_ROUTE_KEY),$(call stamp,cts,$
 $(eval $(call openroad_stage,detail_route,$(DETAIL_ROUTE_KEY),$(call stamp,global_route,$(GLOBAL_ROUTE_KEY))))
 $(eval $(call openroad_stage,route_repair,$(ROUTE_REPAIR_KEY),$(call stamp,detail_route,$(DETAIL_ROUTE_KEY))))
 $(eval $(call openroad_stage,antenna,$(ANTENNA_KEY),$(call stamp,route_repair,$(ROUTE_REPAIR_KEY))))
-$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,antenna,$(ANTENNA_KEY))))
+$(eval $(call openroad_stage,final_repair,$(FINAL_REPAIR_KEY),$(call stamp,antenna,$(ANTENNA_KEY))))
+$(eval $(call openroad_stage,finish,$(FINISH_KEY),$(call stamp,final_repair,$(FINAL_REPAIR_KEY))))
 
 # stream
 # KLayout reads the routed DEF with the kit's cell and SRAM layouts. Its layer

@@ -145,3 +145,24 @@ proc unroute_touched {instances_before nets_before} {
     }
     return [list [dict size $changed_instances] $rerouted]
 }
+
+# Clock tree leaves (flow/clock_tree.tcl) whose register clock pins read more
+# than a slew bound at the slow corner get the next larger buffer.
+proc upsize_slow_leaves {bound} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {![regexp {^clkbuf_tree_\w+_leaf_\d+$} [$inst getName]]} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $bound} continue
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr count
+    }
+    return $count
+}

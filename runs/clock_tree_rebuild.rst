@@ -1,0 +1,139 @@
+Clock trees rebuilt as one structure for both clocks
+====================================================
+
+Release 1.0 balanced the tree builder's trees by delay chains hung below them:
+2,408 tree cells (1,632 of them ``buf_16``, 370 ``buf_1`` chain stages), 11 to
+16 cells from port to register, and a routed spread of 0.711 ns in core_clk at
+slow. These runs replace the tree stage (flow/cts.tcl, which now calls
+flow/clock_tree.tcl) on the release-1.0 placement and judge each tree at
+global route. The placement before the tree is unchanged: the place stage of
+this flow gave a DEF equal to the fifth closing run's (compared without its
+header).
+
+Structure
+---------
+
+Every register of both clocks sits at the same depth below its port::
+
+    port - trunk repeater - root - branch repeater - top buffer
+         - clock gate (or a head buffer for ungated registers) - gate driver
+         - middle buffer - leaf buffer - register
+
+Leaves take at most seven sinks, so that each leaf keeps one place under the
+kit's fanout limit of eight for a register that a later change adds; a
+middle buffer drives at most eight leaves of one gated clock; a gate driver
+beside each gate drives that gate's middle buffers, so that the size-1 gate
+drives one short net. Sinks are grouped by recursive bisection along the
+longer side of their box into groups of equal count, and a leaf whose sinks
+span more than 250 um (width plus height) is halved. Ungated registers and
+the ten SRAM clock pins form groups of at most 56 sinks behind head buffers.
+Both clocks get one branch repeater and one trunk repeater on every path, so
+their paths have the same cells in the same order. The tree's nets above the
+leaves are routed on Metal4 and Metal5 from the tree stage to the end
+(``clock_layers`` in flow/corners.tcl, ``set_routing_layers -clock``), and
+estimated with those layers' values.
+
+Counts on the release-1.0 placement (trial runs at four threads)::
+
+    core_clk: 54 gates, 7 head buffers, 61 gate drivers, 128 middle buffers, 773 leaves, 8 top buffers, 1 branch repeaters each (longest branch 955 um), 1 trunk repeaters (trunk 652 um)
+    ctrl_clk: 45 gates, 1 head buffers, 46 gate drivers, 47 middle buffers, 141 leaves, 6 top buffers, 1 branch repeaters each (longest branch 604 um), 1 trunk repeaters (trunk 706 um)
+
+which is 1,236 tree cells (gates not counted): 914 leaves of 5.9 sinks on
+average. The leaf span limit was chosen by its count: 60 um gave 2,153
+leaves, 120 um 1,344, 250 um 912 and none 814.
+
+Balance
+-------
+
+Each attempt below was the tree stage's tree part on the placed database,
+judged with the stage's own readings (late arrival at slow, both clocks) and
+at global route. Spreads are register clock arrival max less min at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Attempt
+     - What it read
+     - Verdict
+   * - Structure alone, all leaves ``buf_4``, middles ``buf_8``, the rest
+       ``buf_16``
+     - placement: core 1.446 / 1.636 / 1.996 ns (0.550), ctrl 1.267 /
+       1.393 / 1.651 ns (0.384); each stage kind added a standard deviation
+       of 0.007 to 0.034 ns
+     - the stages must be balanced
+   * - Stage-by-stage sizing to each kind's median stage delay, one size a
+       round
+     - 0.642 / 0.698 ns after legalisation: a swapped cell's nets lost their
+       parasitics until estimated again, so the readings were early
+     - dropped
+   * - Sizing from the leaves up to the median latency of each level, one
+       step at a time with a held target
+     - gate drivers could not slow small groups: the size-1 gate is faster
+       with a smaller driver (24 registers: ``buf_16`` 0.664 ns, ``buf_4``
+       0.611, ``buf_1`` 0.617, ``dlygate4sd1_1`` 0.725, ``dlygate4sd3_1``
+       1.122 ns)
+     - drivers also take delay cells; latency is not monotonic in size
+   * - All cells of a level swapped at once, each reading its table
+     - branch latencies 1.174 to 1.343 ns after the choice: siblings'
+       input loads change the shared net's slew
+     - dropped
+   * - Each cell read in turn with each choice, its two nets estimated
+       again (``est::estimate_parasitic_net``), register arcs disabled so
+       that a reading updates the clock network only (10 ms)
+     - placement: core 0.220 ns, ctrl 0.150 ns (fast 0.106 / 0.075); on a
+       global route the per-net estimate falls back to placement values
+       (a leaf read 1.8136 ns incremental, 1.8251 ns on a full estimate),
+       and a fresh route read 0.501 / 0.449 ns
+     - balance on placement only
+   * - As above, then per-register offsets (global route less placement
+       arrival, less its mean) and a trim of gate drivers, middles and
+       leaves to the mean of all registers with the offsets
+     - offsets: mean +0.135 ns, standard deviation 0.042 ns, -0.100 to
+       +0.216 ns; after the trim and a second route 0.237 / 0.325 ns
+     - kept
+   * - Second round of offsets and trim
+     - third route: core 1.795 / 1.876 / 1.977 ns (0.182), ctrl 1.728 /
+       1.854 / 2.004 ns (0.276); fast 0.167 / 0.113 ns
+     - in the flow (2446355)
+
+The project's clock-skew check on the global-route parasitics of the
+one-round tree (``FCC_SKEW_PARASITICS=global_route``, the target
+``clock-skew-global-route``) read at slow: core_clk spread 0.226 ns, ctrl_clk
+0.310 ns, crossing skew +0.196 ns (``window_address[1]`` to the SRAM
+``u_field_combiner/u_bank0``) and -0.157 ns; at typical +0.197 / -0.097 ns,
+at fast +0.185 / -0.069 ns. The insertion delay at slow is about 1.78 ns,
+against 2.1 ns in release 1.0.
+
+After the flow was fixed (2446355), one more structure was tried on the same
+placement and judged at global route, and left out of the flow: the ten
+SRAM clock pins in three groups of their own behind head buffers (the
+accumulator, combiner and interpolator banks), so that no SRAM leaf shares a
+middle buffer with registers. At placement it read 0.196 / 0.114 ns (against
+0.201 / 0.138 ns); at its last global route, by the clock-skew check, core
+0.315 ns and control 0.202 ns at slow, and the crossing to the combiner SRAM
+``u_field_combiner/u_bank0`` stayed the worst pair (+0.203 ns at slow, +0.229
+ns at typical, +0.225 ns at fast), as it is without the groups. The SRAM's
+lateness does not come from its middle buffer.
+
+What limits the balance
+-----------------------
+
+* Cell choice is coarse: a leaf of seven registers reads about 0.06 ns
+  slower on ``buf_2`` than on ``buf_4`` and 0.03 ns faster on ``buf_8``. After
+  the leaf trim, 383 of 914 leaves stayed more than 0.02 ns from the target.
+  The earliest core registers (``stage5_shot``, leaf on ``buf_2``) cannot be
+  slowed further without a leaf cell weaker than ``buf_2``, which the
+  clock-pin slew does not allow.
+* Some tree nets above the leaves route far longer at global route than
+  their placement estimate, all restricted to Metal4 and Metal5: a top
+  buffer's net read 0.228 ns placed and 0.429 ns routed, the control
+  middle buffer over the ``origin_y`` registers 0.354 and 0.519 ns, the
+  column accumulator's bank gates about 0.1 ns more. The offsets carry these
+  over, but a cell already at ``buf_16`` cannot be made faster, and the
+  ``origin_y`` registers stay the latest control registers (2.004 ns).
+* Each global route after a legalised trim routes some tree nets
+  differently, so the trim follows a moving route.
+* The combiner's weight SRAMs ``u_bank0`` and ``u_bank1`` read 0.15 to 0.2
+  ns after the control registers that write them, at every corner, in both
+  structures; the cause was not found.

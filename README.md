@@ -125,6 +125,9 @@ make eco-signoff # the ECO layout, the sign-off command on signoff/fcc_eco.toml,
 make signoff     # both revisions: flow and views, the sign-off command and every own check for the
                  # base, then make eco-signoff on the base layout just built, with summaries in
                  # build/signoff/summary.txt and build/signoff/eco/summary.txt
+make clock-skew-global-route  # the clock-skew check on build/fcc/global_route.odb with global-route parasitics
+make clock-power # power by group at typical (default activity), tree cells, gates and hold cells
+make tree-picture  # doc/images/fcc_clock_tree.png from build/fcc/final.odb and its slow SPEF
 ```
 
 The project's own checks, each shown failing on a bad input by its `-bad`
