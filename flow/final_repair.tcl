@@ -1,9 +1,67 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+
 # The route repair once more, on the antenna stage's database. In the first
 # closing run of the rebuilt tree, the antenna stage's diode round left one SRAM
 # data pin over its slew limit (1.06 ns at slow against 0.60 ns) and a hold miss
 # of 0.013 ns at fast into another, which sign-off failed, and six register
-# clock pins over the clock-pin slew.
-set repair_from antenna
-set repair_to final_repair
-set repair_prefix final_
-source [file join [file dirname [info script]] route_repair.tcl]
+# clock pins over the clock-pin slew. A first version of this stage ran the
+# route repair's script as it stands, which sizes clock leaves after its hold
+# repair: a leaf made larger then launched earlier into a scan path and missed
+# hold by 0.036 ns, and one diode round left one antenna net. Here the leaves
+# are sized first, so that every repair sees the final clock, and diode rounds
+# repeat until check_antennas is clean, at most antenna_rounds.
+load_stage antenna
+set block [ord::get_db_block]
+read_corner_setup 1
+
+set ::env(FCC_EXTRACT_STAGE) antenna
+exec openroad -no_init -threads $threads -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+dict for {corner scale} $corner_capacitance {
+    read_spef -corner $corner $build/antenna_$corner.spef
+}
+report_corner_timing final_repair_before
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+remove_fillers
+set instances_before [instance_states]
+set nets_before [net_states]
+global_route -start_incremental
+
+# clock leaves over the slew bound of the route repair stage
+set leaf_slew 0.20
+puts "final_repair: [upsize_slow_leaves $leaf_slew] clock leaves over $leaf_slew ns of clock-pin slew at slow take a larger buffer"
+
+# as the route repair stage, with its margins
+puts "final_repair: [add_strong_drivers final_long [weak_long_nets 0.3 0.1 1.8]] weak drivers of long routed nets get a strong driver"
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
+puts "final_repair: [add_strong_drivers final_strong [limit_violations]] nets over a limit get a strong driver"
+detailed_placement
+check_placement -verbose
+
+lassign [unroute_touched $instances_before $nets_before] changed rerouted
+puts "final_repair: $changed instances changed, $rerouted nets to route again"
+global_route -end_incremental
+
+set route_drc $build/reports/final_repair_drc.rpt
+set route_iterations 24
+set diode sg13g2_antennanp
+set antenna_rounds 3
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $route_drc -droute_end_iter $route_iterations -verbose 1
+set round 0
+while {[check_antennas -report_file $build/reports/final_repair_antennas.rpt] && $round < $antenna_rounds} {
+    repair_antennas $diode -iterations 3 -ratio_margin 20
+    detailed_route -output_drc $route_drc -droute_end_iter $route_iterations -verbose 1
+    incr round
+}
+puts "final_repair: $round antenna repair rounds"
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+save_stage final_repair
