@@ -109,9 +109,10 @@ are kept in the runs records.
        bounds core-to-control register skew. The integration notes ask for
        aligned pins.
      - Clock tree run with the skew script at slow, typical and fast
-     - fails: on the routed tree of 092b1d4 the means differ by 0.117 ns
-       (slow) and single crossing pairs reach -0.440 ns against 0.10 ns;
-       listed in signoff/pending
+     - fails: on the routed tree of the closing run of release 1.1 (flow of
+       69732f4) the means differ by 0.012 ns (slow; 0.038 ns typical, 0.065
+       ns fast), but single crossing pairs reach +0.215 / -0.347 ns at slow
+       against 0.10 ns; listed in signoff/pending
    * - 10
      - A block signed off at 3% static drop per rail, plus the chip's own
        drop, leaves the cells beyond 3%.
@@ -285,3 +286,87 @@ These plan figures were recomputed in the review and hold:
 
 One plan figure was low and has been corrected. The address hold of the SRAMs
 at the slow corner reaches 1.38 ns, not 1.1 ns.
+
+Review of the clock-tree rebuild
+--------------------------------
+
+The job that rebuilds the clock trees of both clocks on the release-1.0
+placement (release 1.1) was reviewed for its targets and budgets, checked
+against each other and against what the kit, the flow and the frozen parts
+allow. Its findings follow, numbered on from the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 24
+     - The ECO hangs each new flop only on a leaf of the flop's own gated
+       clock with at most seven sinks. A tree that fills its leaves to the
+       fanout limit of eight leaves no place, and the ECO stops or takes a
+       far leaf; in release 1.0 a flag flop hung 113 um away, with hold
+       +0.008 ns.
+     - medium
+     - Every leaf of the tree takes at most seven sinks
+       (``tree_leaf_size`` in flow/clock_tree.tcl), so every leaf of every
+       gated clock keeps a place. The ECO reports each new flop's distance
+       to its leaf buffer and its chain neighbours.
+     - ECO layout of the release-1.1 closing run (eco report)
+     - ECO layout made on the closing run's base (see the README's ECO table):
+       every new flop on a leaf of its own clock; distances in
+       build/eco/fcc/eco report and runs/closing_run_1_1.rst
+   * - 25
+     - A tree-cell budget that assumes about 700 full leaves leaves no room
+       for gate buffers and repeaters across 2.3 mm.
+     - medium
+     - Budget of 1,500 tree cells (buffers, inverters and balance cells;
+       gates not counted).
+     - tree stage of the release-1.1 closing run
+     - met: 1,236 tree cells (914 leaves, 5.9 sinks each), against 2,408 in
+       release 1.0
+   * - 26
+     - A clock-power target without a basis cannot be checked.
+     - low
+     - Basis: report_power at typical on the extracted final database with
+       default activity (``make clock-power``), clock group split into the
+       internal power of tree cells and gates and the switching of clock
+       nets, before and after; total power per revision against release
+       1.0's 54.21 and 54.32 mW on the workload.
+     - ``make clock-power`` on both layouts; sign-off power
+     - met: clock group 6.77 mW of 42.76 mW on the workload (release 1.0:
+       18.25 of 54.21 mW); at typical with default activity 8.94 mW, tree
+       cells 4.14 mW internal and 4.43 mW switching (release 1.0: 21.89 mW,
+       14.05 and 7.40)
+   * - 27
+     - Routed arrivals differ from global route by a standard deviation of
+       0.054 ns, so a tree that meets the spread at exactly 0.25 ns at global
+       route misses once routed; and later stages still allowed clock nets on
+       Metal2.
+     - medium
+     - Each tree judged at global route with global-route parasitics by the
+       project's clock-skew check (``make clock-skew-global-route``); route
+       in detail only within the bounds by 0.05 ns. The tree's nets above the
+       leaves are held on Metal4 and Metal5 in every stage from the tree on.
+     - clock-skew-global-route on the trials and the closing run
+     - not met: at global route the closing run read core 0.279 ns and
+       control 0.204 ns spread, crossing +0.170 / -0.169 ns at slow, outside
+       the bounds; it was routed all the same, as the one closing run this
+       release could make. The detail-route stage still lets its own diode
+       round take clock nets on Metal2 and Metal3 (its script was not changed,
+       so as not to route again); route repair, antenna and final repair hold
+       Metal4 and Metal5
+   * - 28
+     - ``make signoff`` fails on any own step that fails, so a release with a
+       listed miss cannot also exit 0.
+     - low
+     - The closing run exits 0, or under the fallback fails only on the
+       listed steps, as build/signoff/summary.txt shows.
+     - closing run of release 1.1
+     - under the fallback: the closing run fails only on the clock-skew
+       steps (base and ECO), which signoff/pending lists; see
+       runs/closing_run_1_1.rst

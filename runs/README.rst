@@ -306,3 +306,39 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - DRC and LVS pass
      - 290 cells changed (288 added, 2 removed, 0 moved); SIGNOFF PASS fcc_eco, also with --release; own clock-skew fails
+   * - `clock tree trials <clock_tree_rebuild.rst>`_, structure and balance attempts on the release-1.0 placement
+     - 2446355
+     - tree and global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,236 tree cells; spread at global route 0.182 / 0.276 ns (trial), not within the bounds
+   * - `closing run of release 1.1 <closing_run_1_1.rst>`_, first pass
+     - 2446355
+     - sign-off (stopped)
+     - -
+     - -
+     - -0.012
+     - 0
+     - -
+     - one SRAM data pin over slew, 6 clock pins at 160.7 ps; own clock-skew at global route 0.279 / 0.204 ns
+   * - `closing run of release 1.1 <closing_run_1_1.rst>`_, second pass
+     - 40bacf0
+     - finish (stopped)
+     - -
+     - -
+     - -0.036 (flow)
+     - 0
+     - -
+     - one antenna net left; hold miss after leaf sizing
+   * - `closing run of release 1.1 <closing_run_1_1.rst>`_, third pass (base)
+     - 69732f4 (flow), 5213dc9 (record)
+     - GDS, views, sign-off
+     - +0.263
+     - 0
+     - +0.035
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc, 30 checks; 42.76 mW (clock 6.77); own clock-skew fails (0.459 / 0.483 ns, +0.215 / -0.347 ns)
