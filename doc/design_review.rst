@@ -317,9 +317,10 @@ allow. Its findings follow, numbered on from the rows above.
        gated clock keeps a place. The ECO reports each new flop's distance
        to its leaf buffer and its chain neighbours.
      - ECO layout of the release-1.1 closing run (eco report)
-     - ECO layout made on the closing run's base (see the README's ECO table):
-       every new flop on a leaf of its own clock; distances in
-       build/eco/fcc/eco report and runs/closing_run_1_1.rst
+     - the ECO layout on the release-1.1 base put all fourteen flops on
+       leaves of their own clocks, 8.0 to 140.2 um from their leaf buffers
+       (three on one leaf 122 to 140 um away); that ECO misses setup by
+       0.282 ns on one path (signoff/pending)
    * - 25
      - A tree-cell budget that assumes about 700 full leaves leaves no room
        for gate buffers and repeaters across 2.3 mm.

@@ -210,4 +210,24 @@ away, because the ECO takes the leaf of the nearest register of the same
 clock, and the flop stays by its logic. The figures above are the ECO
 script's own two-corner timing; the sign-off figures follow.
 
-The ECO revision's sign-off figures had not been read when this record was first committed.
+The ECO's figures were then recorded from its layout (``signoff run
+signoff/fcc_eco.toml --record --only
+placement,exceptions,slack,power,routing,size,sdc,frozen,goals``), which
+passed frozen (273 cells added, 14 clock-tree changes and 2 placement changes
+as excepted) and failed slack:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.28155 ns (at least 0), u_column_accumulator/use_inner$_DFF_P_/Q to u_column_accumulator/bank[0].coarse_mark$_DFFE_PP_/D; 1 of 11365 endpoints miss, by 0.2816 ns in all
+
+The path runs from ``use_inner`` through the base's 24-bit coarse-sum adder
+into the ECO's mark logic. Launch and capture hang on the same leaf
+(``leaf_890``, 1.965 and 1.970 ns), so skew is not the cause. The base path
+carries a hold delay cell at the adder's input (``hold18011``,
+``dlygate4sd3_1``, 0.714 ns at slow) that the base's route repair added for
+the new tree, and the ECO's cells after the adder take about 0.9 ns. In
+release 1.0 the same ECO met setup by +0.134 ns. The ECO script sizes only
+new cells and holds every base cell, so it cannot take the hold cell out; the
+row stands in signoff/pending. The goals check failed in that partial run only
+because the bench was left out of it (its bench figures were not measured);
+eco_cells_added_or_moved read 273 against 300.

@@ -30,9 +30,11 @@ global-route offsets. It has 1,236 tree cells against release 1.0's 2,408,
 and the clock group takes 6.77 mW of 42.76 mW on the workload (18.25 of
 54.21 mW in release 1.0). The base revision signs off: SIGNOFF PASS fcc,
 30 checks, in the closing run's own sign-off step, and every own check but
-clock-skew passes there. The ECO revision on this base was still being
-built and signed off when this was written; its figures follow in its table
-once it has run. The project's clock-skew check still fails on both revisions
+clock-skew passes there. The ECO revision made again on this base misses
+setup by 0.282 ns at slow on one endpoint (a base hold delay cell, added for
+the new tree's skew, sits on the adder path that the ECO extends), so release
+1.1 signs off the base revision only, and the ECO revision stays at release
+1.0 until that path is mended. The project's clock-skew check still fails on both revisions
 (routed spread 0.459 ns in core_clk and 0.483 ns in ctrl_clk at slow,
 crossing skew +0.215 / -0.347 ns), after the attempts of this release; it
 stays in signoff/pending with its cause, so `make signoff` fails on its
@@ -84,8 +86,19 @@ comes from the flow of 69732f4 and its recorded figures from 5213dc9.
 ### ECO revision
 
 The ECO revision is made again by its script on the base layout of release
-1.1. Its layout, `eco-count`, sign-off and views were running when this was
-written; the table is filled from those runs.
+1.1 (`make eco-signoff` with `ECO_BASE` at the closing run's base layout,
+eight threads, ECO script of 5213dc9; the closing run's own ECO step repeats
+it). It is **not signed off**: one endpoint misses setup.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Cells added or moved | at most 300 | 273 added, 0 moved (sign-off's frozen table); 239 new cells and 2 removed by the ECO script's count before repair | ECO on the release-1.1 base, 5213dc9 |
+| Frozen clock tree, macros, placement | held | held (frozen passes, 14 new flops on existing leaves of their own clocks, 2 dead gates removed) | same |
+| New flops on their leaves | nearest leaf of the own gated clock with a free place | all 14 on leaves of at most seven sinks before them; 8.0 to 140.2 um from their leaf buffer, 10.9 to 104.0 um from chain neighbours (runs/closing_run_1_1.rst) | same |
+| Core clock, slow corner | 8.70 ns | **-0.282 ns** on one endpoint (use_inner to bank[0].coarse_mark), listed in signoff/pending | same |
+| Hold, every corner | met | +0.008 ns at fast | same |
+| Power | at most release 1.0's 54.32 mW | 42.85 mW on the workload | same |
+| Crossing skew, register spread (own check) | 0.10 ns; 0.25 ns at slow | not read on the ECO layout when this was written; the base's figures apply to every leaf but the fourteen new loads | - |
 
 ### Release 1.0
 
