@@ -15,9 +15,12 @@ Views
 ``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
-The views of release 1.0 come from the fifth closing run (README): the base
-revision's from its base layout, the ECO revision's from the ECO layout made
-on that base. The project's own clock-skew check fails on both (Clocks,
+The base revision's views of release 1.1 come from the closing run of
+release 1.1 (README), on the rebuilt clock trees. The ECO revision made on
+that base is not signed off (it misses setup on one path), so the ECO
+revision's signed-off views remain those of release 1.0 (fifth closing run,
+ECO layout on its base); views of the two releases must not be mixed. The
+project's own clock-skew check fails on every layout named here (Clocks,
 below).
 
 .. list-table::
@@ -137,9 +140,10 @@ models contain no path between the two clocks, so chip timing cannot check
 the bound through them, and the chip's clock tree must keep it.
 
 The bound applies at the pins. The block's two trees are built towards one
-insertion delay, but they do not meet it: on the base revision's layout of
-the fourth and fifth closing runs the registers of the two clocks differ in arrival by
-up to 0.43 ns at the slow corner, against the project's own bound of
+insertion delay, and on the base layout of release 1.1 their mean arrivals
+differ by 0.012 ns at slow (0.038 ns at typical, 0.065 ns at fast), but
+single registers of the two clocks differ in arrival by up to 0.347 ns at the
+slow corner (0.43 ns in release 1.0), against the project's own bound of
 0.10 ns, which stays open (README). The crossings are timed inside the
 block with the real trees, so this difference is in their signed-off timing,
 not in the chip's budget. The models give each
