@@ -231,3 +231,18 @@ new cells and holds every base cell, so it cannot take the hold cell out; the
 row stands in signoff/pending. The goals check failed in that partial run only
 because the bench was left out of it (its bench figures were not measured);
 eco_cells_added_or_moved read 273 against 300.
+
+The project's ``eco-count`` on the same ECO layout:
+
+::
+
+    ECO_COUNT PASS: 285 cells changed (283 added, 2 removed, 0 moved) against /var/cache/fcc-rel2/fcc/final.odb, limit 300
+
+Its list of added cells (build/eco/fcc/checks/eco_count.rpt) holds ten
+``sg13g2_antennanp`` diodes from the ECO's antenna rounds; the sign-off
+command's frozen table counts 273, which is 283 less those ten. The
+release-1.0 ECO layout's list, read again from its build folder, holds
+twelve diodes, which are the difference between its 288 and 276. Each count
+is a count of cells added against the base layout, fill left out; the
+project's also counts physical cells such as diodes, and both stay under the
+limit of 300.

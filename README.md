@@ -92,7 +92,7 @@ it). It is **not signed off**: one endpoint misses setup.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells added or moved | at most 300 | 273 added, 0 moved (sign-off's frozen table); 239 new cells and 2 removed by the ECO script's count before repair | ECO on the release-1.1 base, 5213dc9 |
+| Cells added or moved | at most 300 under both counts | 273 added, 0 moved (sign-off's frozen table, which leaves out antenna diodes); 283 added, 2 removed, 0 moved (`eco-count`, which counts every non-fill cell); the ten cells between the two counts are the ECO's `sg13g2_antennanp` diodes (in release 1.0: 276 and 288, twelve diodes) | ECO on the release-1.1 base, 5213dc9 |
 | Frozen clock tree, macros, placement | held | held (frozen passes, 14 new flops on existing leaves of their own clocks, 2 dead gates removed) | same |
 | New flops on their leaves | nearest leaf of the own gated clock with a free place | all 14 on leaves of at most seven sinks before them; 8.0 to 140.2 um from their leaf buffer, 10.9 to 104.0 um from chain neighbours (runs/closing_run_1_1.rst) | same |
 | Core clock, slow corner | 8.70 ns | **-0.282 ns** on one endpoint (use_inner to bank[0].coarse_mark), listed in signoff/pending | same |
