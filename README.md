@@ -98,7 +98,7 @@ it). It is **not signed off**: one endpoint misses setup.
 | Core clock, slow corner | 8.70 ns | **-0.282 ns** on one endpoint (use_inner to bank[0].coarse_mark), listed in signoff/pending | same |
 | Hold, every corner | met | +0.008 ns at fast | same |
 | Power | at most release 1.0's 54.32 mW | 42.85 mW on the workload | same |
-| Crossing skew, register spread (own check) | 0.10 ns; 0.25 ns at slow | not read on the ECO layout when this was written; the base's figures apply to every leaf but the fourteen new loads | - |
+| Crossing skew, register spread (own check) | 0.10 ns at every corner; 0.25 ns at slow | +0.217 / -0.339 ns at slow, +0.200 / -0.172 typical, +0.236 / -0.154 fast; 0.459 ns (core), 0.476 ns (ctrl) at slow: **fails** | ECO on the release-1.1 base, 5213dc9 |
 
 ### Release 1.0
 
