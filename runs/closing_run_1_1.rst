@@ -232,6 +232,13 @@ row stands in signoff/pending. The goals check failed in that partial run only
 because the bench was left out of it (its bench figures were not measured);
 eco_cells_added_or_moved read 273 against 300.
 
+The full sign-off of that ECO layout (the separate ``make eco-signoff``)
+then read:
+
+::
+
+    SIGNOFF FAIL fcc_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+
 The project's ``eco-count`` on the same ECO layout:
 
 ::

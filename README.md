@@ -88,7 +88,10 @@ comes from the flow of 69732f4 and its recorded figures from 5213dc9.
 The ECO revision is made again by its script on the base layout of release
 1.1 (`make eco-signoff` with `ECO_BASE` at the closing run's base layout,
 eight threads, ECO script of 5213dc9; the closing run's own ECO step repeats
-it). It is **not signed off**: one endpoint misses setup.
+it). It is **not signed off**: the sign-off command gave `SIGNOFF FAIL
+fcc_eco (not signed off): 30 passed; failed: slack` (frozen, equivalence,
+gate-level simulation, mutants, DRC, LVS, IR and record among the 30), and
+the one failing item is a setup miss on one endpoint.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
