@@ -37,9 +37,12 @@ the new tree's skew, sits on the adder path that the ECO extends), so release
 1.0 until that path is mended. The project's clock-skew check still fails on both revisions
 (routed spread 0.459 ns in core_clk and 0.483 ns in ctrl_clk at slow,
 crossing skew +0.215 / -0.347 ns), after the attempts of this release; it
-stays in signoff/pending with its cause, so `make signoff` fails on its
-clock-skew steps only (see Open below). The closing run's clone was
-fast-forwarded twice during the run (runs/closing_run_1_1.rst).
+stays in signoff/pending with its cause. `make signoff` therefore fails on
+its base clock-skew step and on its ECO step (whose sign-off fails on slack),
+both listed in signoff/pending. The closing run's clone was fast-forwarded
+three times during the run (to 40bacf0 and 69732f4 for the flow, to 5213dc9
+for the recorded figures), so one `make signoff` of the final commit from a
+clean checkout has not been run (runs/closing_run_1_1.rst).
 
 **Release 1.0: commit 3afe639.** Checking out 3afe639 and running
 `make signoff` from a clean checkout rebuilds release 1.0 (its figures are
