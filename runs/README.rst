@@ -342,3 +342,12 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - 0 router, DRC and LVS pass
      - SIGNOFF PASS fcc, 30 checks; 42.76 mW (clock 6.77); own clock-skew fails (0.459 / 0.483 ns, +0.215 / -0.347 ns)
+   * - `ECO on the release-1.1 base <closing_run_1_1.rst>`_
+     - 5213dc9
+     - ECO routed, sign-off
+     - -0.282
+     - -0.282
+     - +0.008
+     - -
+     - DRC and LVS pass
+     - SIGNOFF FAIL fcc_eco, 30 passed, slack fails; 273 cells added (frozen), 283 added and 2 removed (eco-count)
