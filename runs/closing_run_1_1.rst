@@ -174,6 +174,13 @@ ns (spread 0.483 ns), crossing +0.215 ns (``height_register[3]`` to
 typical +0.199 / -0.174 ns, at fast +0.236 / -0.153 ns, with the combiner SRAM
 ``u_bank0`` the latest crossing capture at fast.
 
+``signoff run signoff/fcc.toml --release`` in the clone (at 5213dc9) on the
+same layout:
+
+::
+
+    SIGNOFF PASS fcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Power split at typical with default activity (``make clock-power``):
 
 ::
@@ -188,8 +195,10 @@ Power split at typical with default activity (``make clock-power``):
 ECO step
 --------
 
-The ECO step of this ``make signoff`` was still running when this record was
-written. A separate ``make eco-signoff`` on the same base layout
+The ECO step of this ``make signoff`` made the same ECO layout; its sign-off
+step read ``FAIL slack 29 of 30 items passed`` as the separate run did, and
+the step was still running its later checks when this record was last
+written, so its summary is not given here. A separate ``make eco-signoff`` on the same base layout
 (``ECO_BASE`` at the closing run's build, eight threads, flow of 5213dc9, the
 same ECO script) was started as soon as the base layout existed, so that its
 figures would come in earlier; the closing run's ECO step repeats it at the

@@ -29,8 +29,9 @@ sinks, and the tree is balanced by cell choice on placement and on
 global-route offsets. It has 1,236 tree cells against release 1.0's 2,408,
 and the clock group takes 6.77 mW of 42.76 mW on the workload (18.25 of
 54.21 mW in release 1.0). The base revision signs off: SIGNOFF PASS fcc,
-30 checks, in the closing run's own sign-off step, and every own check but
-clock-skew passes there. The ECO revision made again on this base misses
+30 checks, in the closing run's own sign-off step, and `signoff run
+signoff/fcc.toml --release` on the same layout gave SIGNOFF PASS fcc as
+well; every own check but clock-skew passes there. The ECO revision made again on this base misses
 setup by 0.282 ns at slow on one endpoint (a base hold delay cell, added for
 the new tree's skew, sits on the adder path that the ECO extends), so release
 1.1 signs off the base revision only, and the ECO revision stays at release
