@@ -855,6 +855,75 @@ foreach net [$block getNets] {
 }
 note "hold repair added [expr {[llength [$block getInsts]] - $before_repair}] cells, strong drivers $strong_count"
 detailed_placement
+
+# base delay cells on new paths
+# The base's route repair puts hold delay cells where the base's own paths had
+# setup to spare, and some of them lie on the paths that the change lengthens.
+# On the layout of the rebuilt tree a dlygate4sd3_1 (0.71 ns at slow) sat at the
+# coarse-sum adder's input that its limit mark now follows, and the mark missed
+# setup by 0.28 ns at sign-off, while that cell's hold slack at the fast corner
+# was 0.24 ns. Each base delay cell whose worst setup path ends at a new flop
+# with less than delay_setup_margin of slack at the slow corner is therefore
+# swapped for the smallest delay cell of its family that keeps at least
+# delay_hold_keep of hold slack through it at the fast corner. The smaller
+# cells are narrower and keep the cell's place; the cell counts as resized,
+# not as added or moved, and its two nets are routed again.
+set delay_setup_margin 0.1
+set delay_hold_keep 0.05
+set delay_family {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+estimate_parasitics -placement
+set new_ends {}
+foreach inst $new_registers {
+    set slack [get_property [get_pins [$inst getName]/D] slack_max]
+    if {$slack ne "" && $slack < $delay_setup_margin} {
+        lappend new_ends $slack
+    }
+}
+set resized_count 0
+foreach inst [by_name [$block getInsts]] {
+    if {[info exists is_new($inst)]} continue
+    set master_name [[$inst getMaster] getName]
+    set rank [lsearch -exact $delay_family $master_name]
+    if {$rank <= 0} continue
+    set out [get_pins [$inst getName]/X]
+    set slack [get_property $out slack_max]
+    if {$slack eq "" || $slack >= $delay_setup_margin} continue
+    # the worst path through the cell ends at a new flop's data pin
+    set on_new_path 0
+    foreach end_slack $new_ends {
+        if {abs($end_slack - $slack) < 1e-4} {
+            set on_new_path 1
+        }
+    }
+    if {!$on_new_path} continue
+    set hold [get_property $out slack_min]
+    set chosen $master_name
+    foreach smaller [lrange $delay_family 0 [expr {$rank - 1}]] {
+        replace_cell [$inst getName] $smaller
+        set smaller_hold [get_property $out slack_min]
+        if {$smaller_hold ne "" && $smaller_hold >= $delay_hold_keep} {
+            set chosen $smaller
+            break
+        }
+    }
+    if {$chosen ne [[$inst getMaster] getName]} {
+        replace_cell [$inst getName] $chosen
+    }
+    if {$chosen eq $master_name} {
+        note [format "base delay cell %s (%s) kept: setup slack %.3f ns, hold %.3f ns" \
+            [$inst getName] $master_name $slack $hold]
+        continue
+    }
+    incr resized_count
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend touched_nets [$iterm getNet]
+        }
+    }
+    note [format "base delay cell %s %s -> %s: setup slack %.3f -> %.3f ns, hold %.3f -> %.3f ns" \
+        [$inst getName] $master_name $chosen $slack [get_property $out slack_max] $hold [get_property $out slack_min]]
+}
+note "$resized_count base delay cells made smaller"
 check_placement -verbose
 foreach net $held_nets {
     $net setDoNotTouch 0

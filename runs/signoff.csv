@@ -27,10 +27,10 @@ fcc_eco,die_area_um2,2.74623e+06
 fcc_eco,eco_cells_added_or_moved,273
 fcc_eco,excepted_endpoints,0
 fcc_eco,exceptions,4
-fcc_eco,hold_slack_ns,0.007904
+fcc_eco,hold_slack_ns,0.007903
 fcc_eco,period_ns,8.7
 fcc_eco,power_mw,42.8548
-fcc_eco,setup_slack_ns,-0.28155
+fcc_eco,setup_slack_ns,0.141775
 fcc_eco,synth_cells,38131
 fcc_eco,timed_endpoints,23230
 fcc_eco,wire_length_um,3.07824e+06
