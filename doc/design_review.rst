@@ -319,8 +319,9 @@ allow. Its findings follow, numbered on from the rows above.
      - ECO layout of the release-1.1 closing run (eco report)
      - the ECO layout on the release-1.1 base put all fourteen flops on
        leaves of their own clocks, 8.0 to 140.2 um from their leaf buffers
-       (three on one leaf 122 to 140 um away); that ECO misses setup by
-       0.282 ns on one path (signoff/pending)
+       (three on one leaf 122 to 140 um away); its setup miss of 0.282 ns
+       behind a base hold cell was mended by the ECO script's hold-cell
+       swap (runs/eco_delay_cells.rst), and that ECO layout signs off
    * - 25
      - A tree-cell budget that assumes about 700 full leaves leaves no room
        for gate buffers and repeaters across 2.3 mm.

@@ -15,13 +15,12 @@ Views
 ``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
-The base revision's views of release 1.1 come from the closing run of
-release 1.1 (README), on the rebuilt clock trees. The ECO revision made on
-that base is not signed off (it misses setup on one path), so the ECO
-revision's signed-off views remain those of release 1.0 (fifth closing run,
-ECO layout on its base); views of the two releases must not be mixed. The
-project's own clock-skew check fails on every layout named here (Clocks,
-below).
+The views of both revisions of release 1.1 come from the closing run of
+release 1.1 (README), on the rebuilt clock trees: the base layout and the
+ECO layout made on it by the ECO script of 349b933. Release 1.0's views
+(fifth closing run) are rebuilt by ``make signoff`` on a checkout of its
+commit; views of the two releases must not be mixed. The project's own
+clock-skew check fails on every layout named here (Clocks, below).
 
 .. list-table::
    :header-rows: 1

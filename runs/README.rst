@@ -351,3 +351,12 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - DRC and LVS pass
      - SIGNOFF FAIL fcc_eco, 30 passed, slack fails; 273 cells added (frozen), 283 added and 2 removed (eco-count)
+   * - `ECO with the hold-cell swap <eco_delay_cells.rst>`_, on the release-1.1 base
+     - 349b933
+     - ECO routed, sign-off
+     - +0.142
+     - 0
+     - +0.008
+     - -
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc_eco, 31 checks; 273 added, 2 resized (frozen), 283 added, 2 removed, 2 moved (eco-count); 42.85 mW; own clock-skew fails (0.459 / 0.476 ns)
