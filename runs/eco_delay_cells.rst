@@ -158,3 +158,8 @@ Its two moved cells are the resized hold cells (it counts a changed master
 as moved). clock-skew fails as on the ECO before this change (spread 0.459
 ns core, 0.476 ns control at slow; crossing +0.217 / -0.339 ns), which
 signoff/pending lists.
+
+``signoff run signoff/fcc_eco.toml --release`` on the same layout (own
+``--out``)::
+
+    SIGNOFF PASS fcc_eco: 31 passed; not applicable: rebuilt, levels, faults

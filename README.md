@@ -22,28 +22,24 @@ clock gate joined to its driver, coloured by its input's clock arrival at
 the slow corner on the extracted parasitics, from 0.06 ns (blue, the trunk)
 to 2.12 ns (red, the latest leaves).
 
-**Release 1.1 (candidate): flow of 69732f4, recorded figures of 5213dc9.** The clock trees of both clocks are
+**Release 1.1 (candidate): flow of 69732f4, ECO script of 349b933.** The clock trees of both clocks are
 rebuilt (flow/clock_tree.tcl, runs/clock_tree_rebuild.rst) as one structure:
 every register sits below the same nine cells, leaves take at most seven
 sinks, and the tree is balanced by cell choice on placement and on
 global-route offsets. It has 1,236 tree cells against release 1.0's 2,408,
 and the clock group takes 6.77 mW of 42.76 mW on the workload (18.25 of
-54.21 mW in release 1.0). The base revision signs off: SIGNOFF PASS fcc,
-30 checks, in the closing run's own sign-off step, and `signoff run
-signoff/fcc.toml --release` on the same layout gave SIGNOFF PASS fcc as
-well; every own check but clock-skew passes there. The ECO revision made again on this base misses
-setup by 0.282 ns at slow on one endpoint (a base hold delay cell, added for
-the new tree's skew, sits on the adder path that the ECO extends), so release
-1.1 signs off the base revision only, and the ECO revision stays at release
-1.0 until that path is mended. The project's clock-skew check still fails on both revisions
-(routed spread 0.459 ns in core_clk and 0.483 ns in ctrl_clk at slow,
-crossing skew +0.215 / -0.347 ns), after the attempts of this release; it
-stays in signoff/pending with its cause. `make signoff` therefore fails on
-its base clock-skew step and on its ECO step (whose sign-off fails on slack),
-both listed in signoff/pending. The closing run's clone was fast-forwarded
-three times during the run (to 40bacf0 and 69732f4 for the flow, to 5213dc9
-for the recorded figures), so one `make signoff` of the final commit from a
-clean checkout has not been run (runs/closing_run_1_1.rst).
+54.21 mW in release 1.0). Both revisions sign off on this tree: SIGNOFF PASS
+fcc (30 checks) and SIGNOFF PASS fcc_eco (31 checks). The ECO revision is
+made again by its script on the new base; its one setup miss (-0.282 ns,
+behind a base hold delay cell on the adder path that the ECO extends) is
+mended in the ECO script, which now swaps such a cell for a smaller delay
+cell where hold allows (runs/eco_delay_cells.rst): setup +0.142 ns, hold
++0.008 ns. Every own check but clock-skew passes on both revisions. The
+project's clock-skew check still fails on both (routed spread 0.459 ns in
+core_clk and 0.483 ns in ctrl_clk at slow, crossing skew +0.215 / -0.347
+ns), after the attempts of this release; it stays in signoff/pending with
+its cause, so `make signoff` fails on the clock-skew steps, and only there.
+CLOSING_RUN_STATUS
 
 **Release 1.0: commit 3afe639.** Checking out 3afe639 and running
 `make signoff` from a clean checkout rebuilds release 1.0 (its figures are
@@ -89,23 +85,21 @@ comes from the flow of 69732f4 and its recorded figures from 5213dc9.
 
 ### ECO revision
 
-The ECO revision is made again by its script on the base layout of release
-1.1 (`make eco-signoff` with `ECO_BASE` at the closing run's base layout,
-eight threads, ECO script of 5213dc9; the closing run's own ECO step repeats
-it). It is **not signed off**: the sign-off command gave `SIGNOFF FAIL
-fcc_eco (not signed off): 30 passed; failed: slack` (frozen, equivalence,
-gate-level simulation, mutants, DRC, LVS, IR and record among the 30), and
-the one failing item is a setup miss on one endpoint.
+The ECO revision is made again by its script (flow/eco.tcl of 349b933) on
+the base layout of release 1.1. ECO_RUN_SENTENCE
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells added or moved | at most 300 under both counts | 273 added, 0 moved (sign-off's frozen table, which leaves out antenna diodes); 283 added, 2 removed, 0 moved (`eco-count`, which counts every non-fill cell); the ten cells between the two counts are the ECO's `sg13g2_antennanp` diodes (in release 1.0: 276 and 288, twelve diodes) | ECO on the release-1.1 base, 5213dc9 |
-| Frozen clock tree, macros, placement | held | held (frozen passes, 14 new flops on existing leaves of their own clocks, 2 dead gates removed) | same |
-| New flops on their leaves | nearest leaf of the own gated clock with a free place | all 14 on leaves of at most seven sinks before them; 8.0 to 140.2 um from their leaf buffer, 10.9 to 104.0 um from chain neighbours (runs/closing_run_1_1.rst) | same |
-| Core clock, slow corner | 8.70 ns | **-0.282 ns** on one endpoint (use_inner to bank[0].coarse_mark), listed in signoff/pending | same |
-| Hold, every corner | met | +0.008 ns at fast | same |
-| Power | at most release 1.0's 54.32 mW | 42.85 mW on the workload | same |
-| Crossing skew, register spread (own check) | 0.10 ns at every corner; 0.25 ns at slow | +0.217 / -0.339 ns at slow, +0.200 / -0.172 typical, +0.236 / -0.154 fast; 0.459 ns (core), 0.476 ns (ctrl) at slow: **fails** | ECO on the release-1.1 base, 5213dc9 |
+| Cells added or moved | at most 300 under both counts | 273 added, 2 removed, 2 resized, 0 moved (sign-off's frozen table, which leaves out antenna diodes; its goal counts added and moved: 273); 283 added, 2 removed, 2 moved (`eco-count`, which counts every non-fill cell and takes a changed master as moved: 287); the ten cells between the added counts are the ECO's `sg13g2_antennanp` diodes, the two resized cells are the base hold cells `hold18011` and `hold17888` (release 1.0: 276 and 288, twelve diodes) | ECO_RUN |
+| Frozen clock tree, macros, placement | held | held (frozen passes: 14 new flops on existing leaves of their own clocks, 2 dead gates removed, as excepted) | ECO_RUN |
+| New flops on their leaves | nearest leaf of the own gated clock with a free place | all 14 on leaves of at most seven sinks before them; 8.0 to 140.2 um from their leaf buffer, 10.9 to 104.0 um from chain neighbours (runs/closing_run_1_1.rst) | ECO_RUN |
+| Core clock, slow corner | 8.70 ns | worst slack +0.142 ns (sign-off, func; -0.282 ns before the hold-cell swap, runs/eco_delay_cells.rst); typical +1.951, fast +2.685 | ECO_RUN |
+| Hold, every corner, both modes | met | +0.008 ns at fast | ECO_RUN |
+| Equivalence, bench, gate-level simulation, mutants | proved; pass | equiv passes; 722 saturated shots; gatesim passes; mutants 96.7%, control 100% | ECO_RUN |
+| DRC, LVS, antenna, IR | clean, 2% | pass, pass, pass, 0.09% | ECO_RUN |
+| Power | at most release 1.0's 54.32 mW | 42.85 mW on the workload (clock group 6.79 mW) | ECO_RUN |
+| Clock-pin slew | 150 ps at typical | 120.6 ps | ECO_RUN |
+| Crossing skew, register spread (own check) | 0.10 ns at every corner; 0.25 ns at slow | +0.217 / -0.339 ns at slow; 0.459 ns (core), 0.476 ns (ctrl) at slow: **fails** | ECO_RUN |
 
 ### Release 1.0
 
