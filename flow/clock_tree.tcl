@@ -414,7 +414,7 @@ proc tree_choose {below cells corner relative target} {
     foreach inst $cells {
         set pins [dict get $below $inst]
         set best ""
-        foreach master [dict get $::tree_choices [tree_kind $inst]] {
+        foreach master [tree_masters $inst] {
             tree_swap $inst $master
             set reading [tree_reading $inst $pins $corner $relative]
             if {$best eq "" || abs($reading - $target) < abs($best_reading - $target)} {
@@ -426,6 +426,50 @@ proc tree_choose {below cells corner relative target} {
         dict set readings $inst $best_reading
     }
     return $readings
+}
+
+# The choices of a cell whose output slew at the slow corner stays within
+# tree_slew_limit, or the one of least slew if none does. The cell is left
+# as it was. In the first clean rebuild of release 1.1 a gate driver chosen as
+# buf_2 drove two middle buffers 400 um apart; routed, its net took 290 fF,
+# its slew at slow was 0.92 ns, and its registers came 0.57 ns after the
+# mean, over the port budget. A cell this weak for its net also moves most
+# between estimate and route.
+set tree_slew_limit 0.25
+
+proc tree_masters {inst} {
+    set start [[$inst getMaster] getName]
+    set output [get_pins [$inst getName]/X]
+    set allowed {}
+    set least ""
+    foreach master [dict get $::tree_choices [tree_kind $inst]] {
+        tree_swap $inst $master
+        sta::worst_slack_cmd max
+        set slew [get_property $output slew_max]
+        if {$slew eq ""} {
+            error "clock tree: no slew at [$inst getName]/X"
+        }
+        if {$slew <= $::tree_slew_limit} {
+            lappend allowed $master
+        }
+        if {$least eq "" || $slew < $least_slew} {
+            set least $master
+            set least_slew $slew
+        }
+    }
+    tree_swap $inst $start
+    if {[llength $allowed] == 0} {
+        return [list $least]
+    }
+    return $allowed
+}
+
+# Cells in the order of their names. The order of database handles follows
+# memory addresses, which differ from run to run, and each choice changes the
+# readings of the cells after it: in that order the tree stage did not repeat
+# its own layout.
+proc tree_by_name {insts} {
+    return [lmap entry [lsort -index 0 [lmap inst $insts {list [$inst getName] $inst}]] {lindex $entry 1}]
 }
 
 proc tree_summary {label kind target readings} {
@@ -454,13 +498,13 @@ proc tree_balance {corner} {
     set registers [tree_registers]
     set_disable_timing $registers
     foreach kind $::tree_levels {
-        set cells [lsort [lmap inst [dict keys $below] {expr {[tree_kind $inst] eq $kind ? $inst : [continue]}}]]
+        set cells [tree_by_name [lmap inst [dict keys $below] {expr {[tree_kind $inst] eq $kind ? $inst : [continue]}}]]
         set fastest {}
         foreach inst $cells {
             set start [[$inst getMaster] getName]
             set pins [dict get $below $inst]
             set readings {}
-            foreach master [dict get $::tree_choices $kind] {
+            foreach master [tree_masters $inst] {
                 tree_swap $inst $master
                 lappend readings [tree_reading $inst $pins $corner 1]
             }
@@ -485,7 +529,7 @@ proc tree_trim {corner} {
     set all [lmap pin [all_registers -clock_pins] {tree_offset_arrival $pin $corner}]
     set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     foreach kind $::tree_trim {
-        set cells [lsort [lmap inst [dict keys $below] {expr {[tree_kind $inst] eq $kind ? $inst : [continue]}}]]
+        set cells [tree_by_name [lmap inst [dict keys $below] {expr {[tree_kind $inst] eq $kind ? $inst : [continue]}}]]
         tree_summary arrival $kind $target [tree_choose $below $cells $corner 0 $target]
     }
     unset_disable_timing $registers

@@ -137,3 +137,64 @@ What limits the balance
 * The combiner's weight SRAMs ``u_bank0`` and ``u_bank1`` read 0.15 to 0.2
   ns after the control registers that write them, at every corner, in both
   structures; the cause was not found.
+
+Order and slew bound (after the clean closing run of 349b933)
+-------------------------------------------------------------
+
+The clean rebuild of 349b933 (runs/closing_run_1_1_clean.rst) did not repeat
+the tree of the first closing run: from the same placement (its DEF equal to
+the first run's, compared without the header) the tree stage's first 50
+lines of log agree, and the balance lines differ from the first latency
+level on (``latency leaf ... 204 off`` against ``213 off``). The balance
+visits the cells of a level in ``lsort`` order of their database handles,
+whose text follows memory addresses, and each choice changes the readings
+of the cells after it. In that run the gate driver of ``u_origin_y_gate``
+came out as ``buf_2`` (``buf_4`` in the first run) on a net to two middle
+buffers 400 um apart; routed, it drove 290 fF with 0.92 ns of slew at slow,
+and the ``origin_y`` registers came 0.57 ns after the control clock's mean,
+over the port budget of 0.522 ns.
+
+The tree stage (this commit) now visits cells in the order of their names,
+and offers each cell only the choices whose output slew at slow stays within
+0.25 ns on the stage's own estimate (the one of least slew if none does).
+One trial, eight threads, on the placement of /work/main's build (equal to
+the closing runs'), judged at global route:
+
+::
+
+    clock tree: global_route, core_clk at slow: 4724 sinks, 1.675 / 1.858 / 2.016 ns, spread 0.341 ns
+    clock tree: global_route, ctrl_clk at slow: 644 sinks, 1.704 / 1.837 / 1.964 ns, spread 0.261 ns
+    cts: setup slow worst   0.125 ns, total negative     0.000 ns
+    cts: hold  fast worst   0.044 ns, total negative     0.000 ns
+
+The clock-skew check on its global-route parasitics
+(``make clock-skew-global-route``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - core_clk spread
+     - ctrl_clk spread
+     - Crossing skew (bound 0.10 ns)
+   * - slow
+     - 0.278 ns (bound 0.25)
+     - 0.250 ns
+     - +0.246 / -0.159 ns
+   * - typical
+     - 0.199 ns
+     - 0.177 ns
+     - +0.227 / -0.071 ns
+   * - fast
+     - 0.154 ns
+     - 0.149 ns
+     - +0.204 / -0.081 ns
+
+The port registers of the control clock (``axi_*``) lie within -0.128 to
++0.122 ns of its mean at slow (bound 0.522 ns); the worst crossing is still
+``window_address[1]`` to the combiner SRAM ``u_field_combiner/u_bank0``. The
+spreads are about those of the first closing run at global route (0.279 /
+0.204 ns, +0.170 / -0.169 ns), outside the bounds. The stage took 34.5
+minutes (22 before), most of it in the slew readings. Whether a second run
+repeats this tree was not tried.
