@@ -109,7 +109,7 @@ are kept in the runs records.
        bounds core-to-control register skew. The integration notes ask for
        aligned pins.
      - Clock tree run with the skew script at slow, typical and fast
-     - fails: on the routed tree of the closing run of release 1.1 (flow of
+     - fails: on the routed tree of the first closing run of release 1.1 (flow of
        69732f4) the means differ by 0.012 ns (slow; 0.038 ns typical, 0.065
        ns fast), but single crossing pairs reach +0.215 / -0.347 ns at slow
        against 0.10 ns; listed in signoff/pending
@@ -368,7 +368,9 @@ allow. Its findings follow, numbered on from the rows above.
      - low
      - The closing run exits 0, or under the fallback fails only on the
        listed steps, as build/signoff/summary.txt shows.
-     - closing run of release 1.1
-     - under the fallback: the closing run fails only on the clock-skew
-       steps (base and ECO), which signoff/pending lists; see
-       runs/closing_run_1_1.rst
+     - clean closing run of 349b933 (runs/closing_run_1_1_clean.rst)
+     - not met: ``make signoff`` from a clean checkout of 349b933 did not
+       rebuild the first closing run's tree (the tree stage chose cells in
+       handle order); its base sign-off failed on port skew (0.572 ns
+       against 0.522 ns) besides the listed clock-skew steps. The tree
+       stage visits cells by name since cfc9d21

@@ -360,3 +360,21 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - 0 router, DRC and LVS pass
      - SIGNOFF PASS fcc_eco, 31 checks; 273 added, 2 resized (frozen), 283 added, 2 removed, 2 moved (eco-count); 42.85 mW; own clock-skew fails (0.459 / 0.476 ns)
+   * - `clean closing run of 349b933 <closing_run_1_1_clean.rst>`_ (base)
+     - 349b933
+     - GDS, views, sign-off
+     - +0.201
+     - 0
+     - +0.034
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF FAIL fcc, 29 passed, clocks fails (port skew 0.572 ns > 0.522); tree differs from the first closing run's; own clock-skew fails (0.370 / 0.670 ns)
+   * - `clean closing run of 349b933 <closing_run_1_1_clean.rst>`_ (ECO)
+     - 349b933
+     - ECO routed, sign-off
+     - +0.099
+     - 0
+     - -0.010
+     - -
+     - DRC and LVS pass
+     - SIGNOFF FAIL fcc_eco, 29 passed, slack (hold on the ECO's path into bank 2) and clocks fail; make signoff exits 2 after 4 h 17 min

@@ -198,3 +198,39 @@ spreads are about those of the first closing run at global route (0.279 /
 0.204 ns, +0.170 / -0.169 ns), outside the bounds. The stage took 34.5
 minutes (22 before), most of it in the slew readings. Whether a second run
 repeats this tree was not tried.
+
+The same trial was taken through the rest of the flow in /work/main's build
+(``make finish gds views``, eight threads; the stages after the tree are
+those of 69732f4, unchanged). The flow's final report::
+
+    final: setup slow worst   0.243 ns, total negative     0.000 ns
+    final: hold  fast worst   0.019 ns, total negative     0.000 ns
+
+The sign-off command on it (``signoff run signoff/fcc.toml -j 4 --out
+build/signoff/trial-full``): by 20:12, 27 checks had passed, among them
+slack, corners, electrical, power, routing, antenna, LVS, IR, equiv, bench
+and clocks (``port_skew`` within 0.522 ns); DRC, mutants, gate-level
+simulation and the record were still running when these files were
+committed, so this layout is not signed off here. The project's clock-skew
+check on its extracted parasitics::
+
+    clock_skew slow: core_clk ... spread 0.457 ns; ctrl_clk ... spread 0.395 ns
+    clock_skew slow: ctrl_clk->core_clk skew max +0.301 ns ... min -0.364 ns; core_clk->ctrl_clk max +0.161 ns ... min -0.237 ns
+    clock_skew slow: axi_* on ctrl_clk: 612 registers from -0.174 to +0.221 ns of the mean, spread 0.221 ns, bound 0.522 ns
+    clock_skew typ: ctrl_clk->core_clk skew max +0.250 ns ... min -0.178 ns; core_clk->ctrl_clk min -0.208 ns
+    clock_skew fast: ctrl_clk->core_clk skew max +0.233 ns ... min -0.079 ns; core_clk->ctrl_clk min -0.191 ns
+
+The control port registers are back inside their budget (0.221 ns against
+the clean run's 0.502 ns). The spreads grew from global route to the routed
+layout (core 0.278 to 0.457 ns), as in the earlier runs, and the check fails.
+
+The ECO made on this layout by the ECO script of 349b933 (``make
+eco-layout ECO_DIR=build/eco-trial/fcc``) swapped two hold cells as on the
+other bases, and its own final report reads hold -0.027 ns at fast on the
+same new path as in the clean closing run (``first_term`` to bank 2's
+``A_DIN``)::
+
+    eco: setup slow worst   0.082 ns, total negative     0.000 ns
+    eco: hold  fast worst  -0.027 ns, total negative    -0.027 ns
+
+Its sign-off was started and had not ended when these files were committed.
