@@ -378,3 +378,12 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - DRC and LVS pass
      - SIGNOFF FAIL fcc_eco, 29 passed, slack (hold on the ECO's path into bank 2) and clocks fail; make signoff exits 2 after 4 h 17 min
+   * - `tree of cfc9d21 through the flow <clock_tree_rebuild.rst>`_ (base, not a clean checkout)
+     - cfc9d21
+     - GDS, views, sign-off
+     - +0.243
+     - 0
+     - +0.048
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF PASS fcc, 30 checks; 43.22 mW; control port registers within 0.221 ns; own clock-skew fails (0.457 / 0.395 ns, +0.301 / -0.364 ns); its ECO reads hold -0.027 ns (flow's own report)

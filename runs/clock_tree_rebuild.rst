@@ -207,11 +207,14 @@ those of 69732f4, unchanged). The flow's final report::
     final: hold  fast worst   0.019 ns, total negative     0.000 ns
 
 The sign-off command on it (``signoff run signoff/fcc.toml -j 4 --out
-build/signoff/trial-full``): by 20:12, 27 checks had passed, among them
-slack, corners, electrical, power, routing, antenna, LVS, IR, equiv, bench
-and clocks (``port_skew`` within 0.522 ns); DRC, mutants, gate-level
-simulation and the record were still running when these files were
-committed, so this layout is not signed off here. The project's clock-skew
+build/signoff/trial-full``)::
+
+    SIGNOFF PASS fcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=7.2009e+05 wire_length_um=3.0496e+06 power_mw=43.216 period_ns=8.7 setup_slack_ns=0.24291 hold_slack_ns=0.047806 ...
+
+clocks (``port_skew`` within 0.522 ns) and the record check among the 30.
+The build is not a clean checkout: its stages before the tree are those of
+an earlier build in the same folder, with equal content keys. The project's clock-skew
 check on its extracted parasitics::
 
     clock_skew slow: core_clk ... spread 0.457 ns; ctrl_clk ... spread 0.395 ns

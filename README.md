@@ -48,10 +48,10 @@ about 7 mW of 42.7 mW on the workload (18.25 of 54.21 mW in release 1.0).
 - cfc9d21 makes the tree stage visit cells in the order of their names and
   leaves out cells over 0.25 ns of output slew. One build of it from the
   same placement (not a clean checkout; runs/clock_tree_rebuild.rst, last
-  section) put the control port registers back within 0.221 ns of the mean;
-  its sign-off had passed 27 checks, clocks and slack among them, with DRC,
-  mutants, gate-level simulation and the record still running when this
-  was written, so it is not signed off here. The ECO made on it reads hold
+  section) put the control port registers back within 0.221 ns of the mean
+  and signs off: `SIGNOFF PASS fcc: 30 passed` (setup +0.243 ns, hold
+  +0.048 ns, 43.22 mW). It was not made by one `make signoff` from a clean
+  checkout, and whether the stage now repeats itself was not tried. The ECO made on it reads hold
   -0.027 ns at fast on the ECO's own path into bank 2's `A_DIN`, as in the
   clean run: the ECO's hold repair works on the placement estimate and
   needs a step on the routed layout, which is not written yet.
