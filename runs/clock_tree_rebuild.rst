@@ -236,4 +236,9 @@ same new path as in the clean closing run (``first_term`` to bank 2's
     eco: setup slow worst   0.082 ns, total negative     0.000 ns
     eco: hold  fast worst  -0.027 ns, total negative    -0.027 ns
 
-Its sign-off was started and had not ended when these files were committed.
+Its sign-off (``signoff run signoff/fcc_eco.toml -D base=build/fcc -D
+layout=build/eco-trial/fcc``) confirmed the miss before its DRC step ended,
+so the ECO on this base does not sign off::
+
+    FAIL  slack        28 of 30 items passed, 305 s
+            fail hold/func/fast_1p32V_m40C: -0.027383 ns (at least 0), u_column_accumulator/first_term$_DFF_P_/Q to u_column_accumulator/bank[2].u_bank/u_macro/A_DIN[24]; 1 of 11365 endpoints miss, by 0.02738 ns in all

@@ -51,8 +51,8 @@ about 7 mW of 42.7 mW on the workload (18.25 of 54.21 mW in release 1.0).
   section) put the control port registers back within 0.221 ns of the mean
   and signs off: `SIGNOFF PASS fcc: 30 passed` (setup +0.243 ns, hold
   +0.048 ns, 43.22 mW). It was not made by one `make signoff` from a clean
-  checkout, and whether the stage now repeats itself was not tried. The ECO made on it reads hold
-  -0.027 ns at fast on the ECO's own path into bank 2's `A_DIN`, as in the
+  checkout, and whether the stage now repeats itself was not tried. The ECO made on it misses hold
+  by 0.027 ns at fast (sign-off) on the ECO's own path into bank 2's `A_DIN`, as in the
   clean run: the ECO's hold repair works on the placement estimate and
   needs a step on the routed layout, which is not written yet.
 - The project's clock-skew check fails on every layout of release 1.1
