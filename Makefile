@@ -40,32 +40,41 @@ ci: test check-scripts check-async-pins place early check-floorplan check-floorp
 # full sign-off
 # Every step runs whatever the steps before it gave, so that one run lists all
 # misses. The command's own step passes only on the verdict SIGNOFF PASS, since
-# the command exits with 0 on SIGNOFF OPEN as well.
+# the command exits with 0 on SIGNOFF OPEN as well. Once the flow has built the
+# routed base, the ECO revision (which reads only that layout) runs beside the
+# base's sign-off and own checks, and the summary lists the steps in a fixed
+# order; a step that left no result is a FAIL.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
     $(SIGNOFF_DIR)/full/report.json
+SIGNOFF_STEPS := flow signoff scan-shift clock-skew xcheck check-async-pins check-floorplan utilization \
+    check-supply-sources check-pin-order eco-revision
 
 # $(1): step, $(2): command
 define signoff_step
-	set -o pipefail; if { $(2); } 2>&1 | tee $(SIGNOFF_DIR)/steps/$(1).log; then result=PASS; else result=FAIL; fi; \
-	    printf "%-22s %s\n" $(1) $$result >> $(SIGNOFF_DIR)/summary.txt
+set -o pipefail; if { $(2); } 2>&1 | tee $(SIGNOFF_DIR)/steps/$(1).log; then result=PASS; else result=FAIL; fi; \
+	    echo $$result > $(SIGNOFF_DIR)/steps/$(1).result
 endef
 
 signoff:
 	rm -rf $(SIGNOFF_DIR)/steps
 	mkdir -p $(SIGNOFF_DIR)/steps
-	printf "%-22s %s\n" step result > $(SIGNOFF_DIR)/summary.txt
 	$(call signoff_step,flow,$(MAKE) finish gds views)
-	$(call signoff_step,signoff,$(SIGNOFF) run $(CONFIG) -j 4 --out $(SIGNOFF_DIR)/full && $(SIGNOFF_PASSED))
-	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_DB=build/fcc/final.odb)
-	$(call signoff_step,clock-skew,$(MAKE) clock-skew CLOCK_SKEW_DB=build/fcc/final.odb)
-	$(call signoff_step,xcheck,$(MAKE) xcheck)
-	$(call signoff_step,check-async-pins,$(MAKE) check-async-pins)
-	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
-	$(call signoff_step,utilization,$(MAKE) utilization)
-	$(call signoff_step,check-supply-sources,$(MAKE) check-supply-sources SUPPLY_SOURCES_DB=build/fcc/final.odb)
-	$(call signoff_step,check-pin-order,$(MAKE) check-pin-order)
-	$(call signoff_step,eco-revision,$(MAKE) eco-signoff ECO_BASE=build/fcc)
+	( $(call signoff_step,eco-revision,$(MAKE) eco-signoff ECO_BASE=build/fcc) ) > /dev/null & \
+	$(call signoff_step,signoff,$(SIGNOFF) run $(CONFIG) -j 4 --out $(SIGNOFF_DIR)/full && $(SIGNOFF_PASSED)); \
+	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_DB=build/fcc/final.odb); \
+	$(call signoff_step,clock-skew,$(MAKE) clock-skew CLOCK_SKEW_DB=build/fcc/final.odb); \
+	$(call signoff_step,xcheck,$(MAKE) xcheck); \
+	$(call signoff_step,check-async-pins,$(MAKE) check-async-pins); \
+	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan); \
+	$(call signoff_step,utilization,$(MAKE) utilization); \
+	$(call signoff_step,check-supply-sources,$(MAKE) check-supply-sources SUPPLY_SOURCES_DB=build/fcc/final.odb); \
+	$(call signoff_step,check-pin-order,$(MAKE) check-pin-order); \
+	wait
+	printf "%-22s %s\n" step result > $(SIGNOFF_DIR)/summary.txt
+	for step in $(SIGNOFF_STEPS); do \
+	    printf "%-22s %s\n" $$step $$(cat $(SIGNOFF_DIR)/steps/$$step.result 2>/dev/null || echo FAIL); \
+	done >> $(SIGNOFF_DIR)/summary.txt
 	grep -h "^SIGNOFF " $(SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(SIGNOFF_DIR)/summary.txt
 	cat $(SIGNOFF_DIR)/summary.txt
 	! grep -q " FAIL$$" $(SIGNOFF_DIR)/summary.txt
@@ -154,7 +163,7 @@ eco-test: eco-sources
 # ECO_BASE is a routed build folder with final.odb, synth.v and final_*.spef.
 ECO_DIR ?= build/eco/fcc
 ECO_BASE ?= build/fcc
-ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/routed.tcl
 ECO_COUNT_DIR ?= $(ECO_DIR)/checks
 ECO_STAMP := $(ECO_DIR)/stamps/eco
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 set base_dir $::env(FCC_ECO_BASE)
 read_db $base_dir/final.odb
@@ -972,6 +973,84 @@ while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $round < 
 }
 note "$round antenna repair rounds"
 
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+# hold on the routed layout
+# The hold repair above reads the placement's estimate. On the layout of the
+# name-ordered tree stage, the new path from first_term to bank 2's A_DIN[24]
+# read +0.140 ns of hold at the fast corner there and -0.027 ns once routed and
+# extracted (bank 2's clock pin 0.22 ns after the launching flop's, against the
+# SRAM's hold time of 0.338 ns at fast), and sign-off failed it. The routed
+# layout is therefore extracted, and hold is repaired once more on the extracted
+# parasitics with the margin of the base's final repair stage, on the nets that
+# the edits touched; every other net is held. Its cells are legalised with all
+# other cells locked, and the nets that they touch are routed again. A scratch
+# session on that layout inserted one buffer there and read +0.082 ns after it.
+set routed_hold_margin 0.05
+save_stage eco_routed
+set ::env(FCC_EXTRACT_STAGE) eco_routed
+exec openroad -no_init -threads $threads -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+remove_fillers
+set instances_before [instance_states]
+set nets_before [net_states]
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![info exists repairable($net)] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+global_route -start_incremental
+# The session's estimate is made again before the extracted parasitics replace
+# it: the routing and diode rounds since the last estimate left nets that it
+# marks invalid, and repair_timing stops on them (EST-0104).
+estimate_parasitics -placement
+dict for {corner scale} $corner_capacitance {
+    read_spef -corner $corner $build/eco_routed_$corner.spef
+}
+report_corner_timing eco_routed
+repair_timing -hold -hold_margin $routed_hold_margin -verbose
+set routed_hold_cells {}
+foreach inst [by_name [$block getInsts]] {
+    if {![dict exists $instances_before [$inst getName]]} {
+        set is_new($inst) 1
+        lappend new_insts $inst
+        lappend routed_hold_cells $inst
+    }
+}
+note "routed hold repair added [llength $routed_hold_cells] cells"
+detailed_placement
+check_placement -verbose
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $routed_hold_cells {
+    lassign [$inst getLocation] x y
+    note [format "routed hold cell %-40s %-20s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+lassign [unroute_touched $instances_before $nets_before] changed rerouted
+note "routed hold repair: $changed instances changed, $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $route_drc -droute_end_iter $route_iterations -verbose 1
+set round 0
+while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $round < $antenna_rounds} {
+    repair_antennas $diode -ratio_margin 20
+    detailed_route -output_drc $route_drc -droute_end_iter $route_iterations -verbose 1
+    incr round
+}
+note "$round antenna repair rounds after the routed hold repair"
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
