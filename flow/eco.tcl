@@ -1040,8 +1040,14 @@ foreach inst $routed_hold_cells {
     lassign [$inst getLocation] x y
     note [format "routed hold cell %-40s %-20s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
-lassign [unroute_touched $instances_before $nets_before] changed rerouted
-note "routed hold repair: $changed instances changed, $rerouted nets to route again"
+set routed_changed_nets 0
+dict for {name connections} [net_states] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $connections} {
+        incr routed_changed_nets
+    }
+}
+lassign [unroute_touched $instances_before $nets_before] routed_changed_insts routed_unrouted
+note "routed hold repair: $routed_changed_insts instances and $routed_changed_nets nets changed, $routed_unrouted wires taken out"
 global_route -end_incremental
 detailed_route -output_drc $route_drc -droute_end_iter $route_iterations -verbose 1
 set round 0
