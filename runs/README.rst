@@ -387,3 +387,30 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS fcc, 30 checks; 43.22 mW; control port registers within 0.221 ns; own clock-skew fails (0.457 / 0.395 ns, +0.301 / -0.364 ns); its ECO reads hold -0.027 ns (flow's own report)
+   * - `tree stage of cfc9d21 run twice <eco_routed_hold.rst>`_, same placement, eight threads
+     - cfc9d21
+     - clock tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - the two tree databases are equal (42,615 instances: masters, places, orientations, nets); the stage repeats itself
+   * - `ECO with a routed hold step, trial 1 <eco_routed_hold.rst>`_, on the cfc9d21 base
+     - 543f84a (before)
+     - ECO routed
+     - +0.082
+     - 0
+     - -0.027
+     - -
+     - -
+     - stopped at the routed hold repair (EST-0104, estimate not made again); fixed in 543f84a
+   * - `ECO with a routed hold step, trial 2 <eco_routed_hold.rst>`_, on the cfc9d21 base
+     - 543f84a
+     - ECO routed, sign-off
+     - +0.082
+     - 0
+     - +0.048
+     - -
+     - 0 router, DRC and LVS pass
+     - two delay cells added on the routed layout (hold -0.027 to +0.048 ns at fast); SIGNOFF PASS fcc_eco, 31 checks; 43.32 mW; stream made by hand after the script stopped at its path report (fixed in 68a0c84)
