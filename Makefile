@@ -230,7 +230,8 @@ eco-count-bad: $(ECO_STAMP)
 # The ECO layout on the base layout of ECO_BASE, the sign-off command on the ECO
 # configuration, the cell count, the own checks that read a layout, and the
 # revision's hand-off views and pin order, with a summary as make signoff gives
-# for the base. make signoff runs it last, on the base layout that it has built.
+# for the base. make signoff runs it on the base layout that it has built, beside
+# the base's own sign-off and checks.
 ECO_SIGNOFF_DIR := build/signoff/eco
 ECO_SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
     $(ECO_SIGNOFF_DIR)/full/report.json

@@ -109,10 +109,11 @@ are kept in the runs records.
        bounds core-to-control register skew. The integration notes ask for
        aligned pins.
      - Clock tree run with the skew script at slow, typical and fast
-     - fails: on the routed tree of the first closing run of release 1.1 (flow of
-       69732f4) the means differ by 0.012 ns (slow; 0.038 ns typical, 0.065
-       ns fast), but single crossing pairs reach +0.215 / -0.347 ns at slow
-       against 0.10 ns; listed in signoff/pending
+     - fails: on the routed base of release 1.1 (closing run of 68a0c84,
+       runs/closing_run_1_1_release.rst) the means differ by 0.029 ns at
+       slow (0.016 ns typical, 0.043 ns fast), but single crossing pairs
+       reach +0.301 / -0.364 ns at slow against 0.10 ns; listed in
+       signoff/pending
    * - 10
      - A block signed off at 3% static drop per rail, plus the chip's own
        drop, leaves the cells beyond 3%.
@@ -270,7 +271,9 @@ findings:
        the own clock-skew check failing; the fifth (clone of a08bec6, which
        signs off the ECO revision too) gave the same for the base, and its
        ECO step ran again after fast-forwards of the ECO's script and records
-       (runs/closing_run.rst)
+       (runs/closing_run.rst); for release 1.1, one run of a clean checkout
+       of 68a0c84, not stopped or fast-forwarded, built and signed off both
+       revisions (runs/closing_run_1_1_release.rst)
 
 These plan figures were recomputed in the review and hold:
 
@@ -317,11 +320,12 @@ allow. Its findings follow, numbered on from the rows above.
        gated clock keeps a place. The ECO reports each new flop's distance
        to its leaf buffer and its chain neighbours.
      - ECO layout of the release-1.1 closing run (eco report)
-     - the ECO layout on the release-1.1 base put all fourteen flops on
+     - the ECO step of the closing run of 68a0c84 put all fourteen flops on
        leaves of their own clocks, 8.0 to 140.2 um from their leaf buffers
-       (three on one leaf 122 to 140 um away); its setup miss of 0.282 ns
-       behind a base hold cell was mended by the ECO script's hold-cell
-       swap (runs/eco_delay_cells.rst), and that ECO layout signs off
+       (three on one leaf 122 to 140 um away) and 10.9 to 115.5 um from
+       their chain neighbours; hold on the ECO's paths is mended on the
+       routed layout (runs/eco_routed_hold.rst), and the revision signs off
+       (runs/closing_run_1_1_release.rst)
    * - 25
      - A tree-cell budget that assumes about 700 full leaves leaves no room
        for gate buffers and repeaters across 2.3 mm.
@@ -330,7 +334,7 @@ allow. Its findings follow, numbered on from the rows above.
        gates not counted).
      - tree stage of the release-1.1 closing run
      - met: 1,236 tree cells (914 leaves, 5.9 sinks each), against 2,408 in
-       release 1.0
+       release 1.0 (closing run of 68a0c84)
    * - 26
      - A clock-power target without a basis cannot be checked.
      - low
@@ -340,10 +344,10 @@ allow. Its findings follow, numbered on from the rows above.
        nets, before and after; total power per revision against release
        1.0's 54.21 and 54.32 mW on the workload.
      - ``make clock-power`` on both layouts; sign-off power
-     - met: clock group 6.77 mW of 42.76 mW on the workload (release 1.0:
-       18.25 of 54.21 mW); at typical with default activity 8.94 mW, tree
-       cells 4.14 mW internal and 4.43 mW switching (release 1.0: 21.89 mW,
-       14.05 and 7.40)
+     - met: clock group 7.35 mW of 43.22 mW on the workload (release 1.0:
+       18.25 of 54.21 mW); at typical with default activity 8.83 mW, tree
+       cells 4.06 mW internal and 4.40 mW switching (release 1.0: 21.89 mW,
+       14.05 and 7.40); closing run of 68a0c84
    * - 27
      - Routed arrivals differ from global route by a standard deviation of
        0.054 ns, so a tree that meets the spread at exactly 0.25 ns at global
@@ -355,10 +359,10 @@ allow. Its findings follow, numbered on from the rows above.
        in detail only within the bounds by 0.05 ns. The tree's nets above the
        leaves are held on Metal4 and Metal5 in every stage from the tree on.
      - clock-skew-global-route on the trials and the closing run
-     - not met: at global route the closing run read core 0.279 ns and
-       control 0.204 ns spread, crossing +0.170 / -0.169 ns at slow, outside
-       the bounds; it was routed all the same, as the one closing run this
-       release could make. The detail-route stage still lets its own diode
+     - not met: at global route the tree of release 1.1 (closing run of
+       68a0c84) read core 0.278 ns and control 0.250 ns spread, crossing
+       +0.246 / -0.159 ns at slow, outside the bounds; it was routed all the
+       same, since no tree of this release reached the bounds there. The detail-route stage still lets its own diode
        round take clock nets on Metal2 and Metal3 (its script was not changed,
        so as not to route again); route repair, antenna and final repair hold
        Metal4 and Metal5
@@ -368,9 +372,11 @@ allow. Its findings follow, numbered on from the rows above.
      - low
      - The closing run exits 0, or under the fallback fails only on the
        listed steps, as build/signoff/summary.txt shows.
-     - clean closing run of 349b933 (runs/closing_run_1_1_clean.rst)
-     - not met: ``make signoff`` from a clean checkout of 349b933 did not
-       rebuild the first closing run's tree (the tree stage chose cells in
-       handle order); its base sign-off failed on port skew (0.572 ns
-       against 0.522 ns) besides the listed clock-skew steps. The tree
-       stage visits cells by name since cfc9d21
+     - closing run of release 1.1, 68a0c84 (runs/closing_run_1_1_release.rst)
+     - met under the fallback: ``make signoff`` from a clean checkout of
+       68a0c84 gave SIGNOFF PASS on both revisions and failed only on the
+       listed clock-skew steps (``clock-skew`` of the base, and
+       ``eco-revision`` through its own ``clock-skew`` step). The clean
+       run of 349b933 before it had failed on port skew, since its tree
+       stage chose cells in handle order (runs/closing_run_1_1_clean.rst);
+       the tree stage visits cells by name since cfc9d21

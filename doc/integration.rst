@@ -16,8 +16,9 @@ Views
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
 The views of both revisions of release 1.1 come from the closing run of
-release 1.1 (README), on the rebuilt clock trees: the base layout and the
-ECO layout made on it by the ECO script of 349b933. Release 1.0's views
+release 1.1 (``make signoff`` of 68a0c84, README), on the rebuilt clock
+trees: the base layout and the ECO layout made on it by the ECO script of
+68a0c84. Release 1.0's views
 (fifth closing run) are rebuilt by ``make signoff`` on a checkout of its
 commit; views of the two releases must not be mixed. The project's own
 clock-skew check fails on every layout named here (Clocks, below).
@@ -140,8 +141,8 @@ the bound through them, and the chip's clock tree must keep it.
 
 The bound applies at the pins. The block's two trees are built towards one
 insertion delay, and on the base layout of release 1.1 their mean arrivals
-differ by 0.012 ns at slow (0.038 ns at typical, 0.065 ns at fast), but
-single registers of the two clocks differ in arrival by up to 0.347 ns at the
+differ by 0.029 ns at slow (0.016 ns at typical, 0.043 ns at fast), but
+single registers of the two clocks differ in arrival by up to 0.364 ns at the
 slow corner (0.43 ns in release 1.0), against the project's own bound of
 0.10 ns, which stays open (README). The crossings are timed inside the
 block with the real trees, so this difference is in their signed-off timing,

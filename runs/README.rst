@@ -414,3 +414,21 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - 0 router, DRC and LVS pass
      - two delay cells added on the routed layout (hold -0.027 to +0.048 ns at fast); SIGNOFF PASS fcc_eco, 31 checks; 43.32 mW; stream made by hand after the script stopped at its path report (fixed in 68a0c84)
+   * - `closing run of release 1.1 <closing_run_1_1_release.rst>`_, make signoff from a clean checkout (base)
+     - 68a0c84
+     - GDS, views, sign-off
+     - +0.243
+     - 0
+     - +0.048
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc, 30 checks, also with --release; 43.22 mW (clock 7.35); tree equal to cfc9d21's; own clock-skew fails (0.457 / 0.395 ns, +0.301 / -0.364 ns), every other own check passes
+   * - `closing run of release 1.1 <closing_run_1_1_release.rst>`_ (ECO)
+     - 68a0c84
+     - ECO routed, sign-off
+     - +0.082
+     - 0
+     - +0.048
+     - -
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc_eco, 31 checks, also with --release; 273 added, 2 resized (frozen), 290 changed (eco-count); 43.32 mW; own clock-skew fails (0.458 / 0.403 ns); make signoff exits 2 after 3 h 49 min, failing only on clock-skew

@@ -138,4 +138,5 @@ Hold at fast went from -0.027 ns (ECO of 349b933's script on the same base)
 to +0.048 ns, the base's own worst; setup is +0.082 ns at slow. Since the
 layout of trial 2 is what the script of 68a0c84 writes (the fix touches only
 names and a log line after the layout is saved), 68a0c84 was taken to the
-clean closing run below without a third trial.
+closing run of release 1.1 (runs/closing_run_1_1_release.rst) without a
+third trial; that run's ECO step gave this layout again.
