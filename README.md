@@ -32,7 +32,7 @@ project's own clock-skew check, which fails on both revisions
 (signoff/pending): build/signoff/summary.txt shows `clock-skew FAIL` and
 `eco-revision FAIL`, and build/signoff/eco/summary.txt shows that the ECO
 revision fails only its `clock-skew` step. Commits after 68a0c84 change
-documents and comments only.
+documents, pictures, comments and the wording of the pending row only.
 
 The clock trees of both clocks are rebuilt (flow/clock_tree.tcl,
 runs/clock_tree_rebuild.rst) as one structure: every register sits below
