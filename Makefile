@@ -92,14 +92,19 @@ SIM_MODELS := $(SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
 
 .PHONY: xcheck check-async-pins check-scripts
 
-xcheck:
-	mkdir -p build/xcheck
-	iverilog -g2012 -DFUNCTIONAL -s fcc_xcheck_tb -o build/xcheck/fcc.vvp scripts/xcheck/fcc_xcheck_tb.v $(RTL_FILES) $(SIM_MODELS)
-	vvp -n build/xcheck/fcc.vvp | tee build/xcheck/xcheck.log
-	grep -q "^XCHECK PASS" build/xcheck/xcheck.log
+# XCHECK_FILES and ASYNC_PINS_NETLIST name another revision's RTL and netlist
+XCHECK_FILES ?= $(RTL_FILES)
+XCHECK_DIR ?= build/xcheck
+ASYNC_PINS_NETLIST ?= build/fcc/synth.v
 
-check-async-pins: build/fcc/synth.v
-	$(PYTHON) scripts/check_async_pins.py build/fcc/synth.v
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -DFUNCTIONAL -s fcc_xcheck_tb -o $(XCHECK_DIR)/fcc.vvp scripts/xcheck/fcc_xcheck_tb.v $(XCHECK_FILES) $(SIM_MODELS)
+	vvp -n $(XCHECK_DIR)/fcc.vvp | tee $(XCHECK_DIR)/xcheck.log
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+check-async-pins: $(ASYNC_PINS_NETLIST)
+	$(PYTHON) scripts/check_async_pins.py $(ASYNC_PINS_NETLIST)
 
 # each own check must fail on its bad input
 check-scripts:
@@ -138,6 +143,7 @@ tree-picture:
 ECO_SOURCES := build/eco/src
 ECO_PATCH := eco/saturation.patch
 ECO_CONFIG := signoff/fcc_eco.toml
+ECO_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design_eco.json'))['files']))")
 
 .PHONY: eco-sources eco-synth eco-test
 
@@ -228,9 +234,9 @@ eco-count-bad: $(ECO_STAMP)
 
 # ECO revision's sign-off
 # The ECO layout on the base layout of ECO_BASE, the sign-off command on the ECO
-# configuration, the cell count, the own checks that read a layout, and the
-# revision's hand-off views and pin order, with a summary as make signoff gives
-# for the base. make signoff runs it on the base layout that it has built, beside
+# configuration, the cell count, the own checks on the patched RTL, its netlist and
+# its layout, and the revision's hand-off views and pin order, with a summary as
+# make signoff gives for the base. make signoff runs it on the base layout that it has built, beside
 # the base's own sign-off and checks.
 ECO_SIGNOFF_DIR := build/signoff/eco
 ECO_SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
@@ -249,6 +255,9 @@ eco-signoff:
 	mkdir -p $(ECO_SIGNOFF_DIR)/steps
 	printf "%-22s %s\n" step result > $(ECO_SIGNOFF_DIR)/summary.txt
 	$(call eco_signoff_step,eco-layout,$(MAKE) eco-layout)
+	$(call eco_signoff_step,xcheck,$(MAKE) eco-sources && $(MAKE) xcheck XCHECK_FILES="$(ECO_RTL_FILES)" \
+	    XCHECK_DIR=$(ECO_DIR)/checks/xcheck)
+	$(call eco_signoff_step,check-async-pins,$(MAKE) check-async-pins ASYNC_PINS_NETLIST=$(ECO_DIR)/synth.v)
 	$(call eco_signoff_step,signoff,$(SIGNOFF) run $(ECO_CONFIG) -j 4 -D base=$(ECO_BASE) -D layout=$(ECO_DIR) \
 	    --out $(ECO_SIGNOFF_DIR)/full && $(ECO_SIGNOFF_PASSED))
 	$(call eco_signoff_step,eco-count,$(MAKE) eco-count)

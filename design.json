@@ -61,7 +61,11 @@
       "+test=both_resets +seed=5",
       "+test=framing",
       "+test=tall",
-      "+test=overflow +seed=7"
+      "+test=overflow +seed=7",
+      "+test=stripe_gap",
+      "+test=start_in_reset",
+      "+test=withdrawn_write",
+      "+test=window_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -164,16 +164,16 @@
      reg         command_window;
      reg         command_window_write;
      reg         response_seen;
-@@ -200,7 +202,7 @@
-     wire write_error = ~write_mapped | (write_window_high & window_refused);
-     wire read_error = ~read_mapped | (read_read_low & window_refused);
-     wire start_command = write_ready & write_control & axi_wdata[0];
--    wire clear_command = write_ready & write_status & (|axi_wdata[10:8]);
-+    wire clear_command = write_ready & write_status & (|axi_wdata[11:8]);
+@@ -199,7 +201,7 @@
+     wire window_read_start = read_taken & read_read_low & ~window_refused;
+     wire window_start = window_write_start | window_read_start;
+     wire start_command = write_taken & start_write & ~core_in_reset;
+-    wire clear_command = write_taken & write_status & (|axi_wdata[10:8]);
++    wire clear_command = write_taken & write_status & (|axi_wdata[11:8]);
      wire command_issue = start_command | clear_command | window_start;
- 
-     // An interrupted window write is answered OKAY because its register write has been done.
-@@ -254,7 +256,7 @@
+     wire write_wait_start = start_command | window_write_start;
+     wire write_error = ~write_mapped | (write_window_high & window_refused) | (start_write & core_in_reset);
+@@ -267,7 +269,7 @@
      always @(posedge ctrl_clk) begin
          if (command_issue) begin
              command_start <= start_command;
@@ -182,7 +182,7 @@
              command_window <= window_start;
              command_window_write <= window_write_start;
          end
-@@ -435,7 +437,7 @@
+@@ -448,7 +450,7 @@
      // read data
      always @(*) begin
          read_value = 32'd0;
@@ -191,7 +191,7 @@
          read_value = read_value | ({32{read_order_count}} & {16'd0, order_count});
          read_value = read_value | ({32{read_height}} & {24'd0, height_register});
          read_value = read_value | ({32{read_origin_x}} & {8'd0, origin_x_register});
-@@ -475,7 +477,7 @@
+@@ -488,7 +490,7 @@
      wire start_request = command_event & command_start;
      wire start_accept = start_request & ~busy & height_in_range;
      wire start_refuse = start_request & ~start_accept;
@@ -200,7 +200,7 @@
      wire window_command = command_event & command_window;
  
      // Both copies follow their sources in every cycle. An event is the one cycle in which a copy
-@@ -515,6 +517,9 @@
+@@ -539,6 +541,9 @@
          end
      end
  

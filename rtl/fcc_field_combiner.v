@@ -310,14 +310,12 @@ module fcc_field_combiner (
     assign field_done = done_pulse;
 
     // weight window
+    // A bank access is finished and reported even when a core reset starts at its edge, so
+    // that the register file answers OKAY exactly when the bank was written. The reset clears
+    // the request, and both registers are low two edges into any reset.
     always @(posedge clk) begin
-        if (!reset_n) begin
-            window_access <= 1'b0;
-            window_finish <= 1'b0;
-        end else begin
-            window_access <= window_start;
-            window_finish <= window_access;
-        end
+        window_access <= window_start;
+        window_finish <= window_access;
     end
 
     assign window_done = window_finish;

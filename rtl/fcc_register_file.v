@@ -73,7 +73,7 @@ module fcc_register_file #(
     // ctrl domain state
     reg         write_ready;
     reg         read_ready;
-    reg         window_wait;
+    reg         core_wait;
     reg         window_read;
     reg         write_response;
     reg         read_response;
@@ -103,6 +103,8 @@ module fcc_register_file #(
     // core domain state
     reg         command_seen;
     reg         core_in_reset;
+    reg         core_reset_held;
+    reg         core_reset_settled;
     reg         start_pulse;
     reg         busy;
     reg         field_finished;
@@ -188,27 +190,36 @@ module fcc_register_file #(
                      | read_window_high | read_read_low | read_read_high | read_row_page | read_column_page;
 
     // transaction control
-    wire idle = ~(write_ready | read_ready | window_wait | write_response | read_response);
+    wire write_taken = write_ready & axi_awvalid & axi_wvalid;
+    wire read_taken = read_ready & axi_arvalid;
+    wire idle = ~(write_ready | read_ready | core_wait | write_response | read_response);
     wire window_refused = busy | core_in_reset;
-    wire window_write_start = write_ready & write_window_high & ~window_refused;
-    wire window_read_start = read_ready & read_read_low & ~window_refused;
+    wire start_write = write_control & axi_wdata[0];
+    wire window_write_start = write_taken & write_window_high & ~window_refused;
+    wire window_read_start = read_taken & read_read_low & ~window_refused;
     wire window_start = window_write_start | window_read_start;
-    wire response_event = response_toggle ^ response_seen;
-    wire window_end = window_wait & (core_in_reset | response_event);
-    wire window_read_end = window_end & window_read;
-    wire fetch_end = window_read_end & ~core_in_reset;
-    wire write_error = ~write_mapped | (write_window_high & window_refused);
-    wire read_error = ~read_mapped | (read_read_low & window_refused);
-    wire start_command = write_ready & write_control & axi_wdata[0];
-    wire clear_command = write_ready & write_status & (|axi_wdata[10:8]);
+    wire start_command = write_taken & start_write & ~core_in_reset;
+    wire clear_command = write_taken & write_status & (|axi_wdata[10:8]);
     wire command_issue = start_command | clear_command | window_start;
+    wire write_wait_start = start_command | window_write_start;
+    wire write_error = ~write_mapped | (write_window_high & window_refused) | (start_write & core_in_reset);
+    wire read_error = ~read_mapped | (read_read_low & window_refused);
 
-    // An interrupted window write is answered OKAY because its register write has been done.
+    // A START or window access waits until the core answers. The answer is the response event,
+    // which the core gives only for a start it has acted on or a bank access it has made, so a
+    // request that a core reset swallowed ends once that reset has lasted long enough for any
+    // answer to have arrived, and is refused.
+    wire response_event = response_toggle ^ response_seen;
+    wire core_end = core_wait & (core_reset_settled | response_event);
+    wire core_error = ~response_event;
+    wire window_read_end = core_end & window_read;
+    wire fetch_end = window_read_end & response_event;
+
     always @(posedge ctrl_clk) begin
         if (!ctrl_reset_n) begin
             write_ready <= 1'b0;
             read_ready <= 1'b0;
-            window_wait <= 1'b0;
+            core_wait <= 1'b0;
             write_response <= 1'b0;
             read_response <= 1'b0;
             write_error_flag <= 1'b0;
@@ -217,36 +228,38 @@ module fcc_register_file #(
         end else begin
             write_ready <= idle & axi_awvalid & axi_wvalid;
             read_ready <= idle & ~(axi_awvalid & axi_wvalid) & axi_arvalid;
-            window_wait <= window_start | (window_wait & ~window_end);
+            core_wait <= write_wait_start | window_read_start | (core_wait & ~core_end);
             command_toggle <= command_toggle ^ command_issue;
 
-            if ((write_ready & ~window_write_start) | (window_end & ~window_read)) begin
+            if ((write_taken & ~write_wait_start) | (core_end & ~window_read)) begin
                 write_response <= 1'b1;
             end else if (axi_bready) begin
                 write_response <= 1'b0;
             end
 
-            if ((read_ready & ~window_read_start) | window_read_end) begin
+            if ((read_taken & ~window_read_start) | window_read_end) begin
                 read_response <= 1'b1;
             end else if (axi_rready) begin
                 read_response <= 1'b0;
             end
 
-            if (write_ready) begin
+            if (write_taken) begin
                 write_error_flag <= write_error;
+            end else if (core_end & ~window_read) begin
+                write_error_flag <= core_error;
             end
 
-            if (read_ready) begin
+            if (read_taken) begin
                 read_error_flag <= read_error;
             end else if (window_read_end) begin
-                read_error_flag <= core_in_reset;
+                read_error_flag <= core_error;
             end
         end
     end
 
     always @(posedge ctrl_clk) begin
-        if (write_ready | read_ready) begin
-            window_read <= read_ready;
+        if (write_taken | read_taken) begin
+            window_read <= read_taken;
         end
     end
 
@@ -276,7 +289,7 @@ module fcc_register_file #(
 
     // control registers
     wire [31:0] write_value = axi_wdata & {32{ctrl_reset_n}};
-    wire        write_accept = write_ready & ~write_error;
+    wire        write_accept = write_taken & ~write_error;
 
     wire height_clock;
     wire origin_x_clock;
@@ -346,7 +359,7 @@ module fcc_register_file #(
 
     fcc_clock_gate u_read_data_gate (
         .clk(ctrl_clk),
-        .enable(read_ready | window_read_end | ~ctrl_reset_n),
+        .enable(read_taken | window_read_end | ~ctrl_reset_n),
         .test_enable(scan_en),
         .gated_clk(read_data_clock)
     );
@@ -460,7 +473,7 @@ module fcc_register_file #(
     always @(posedge read_data_clock) begin
         if (!ctrl_reset_n) begin
             read_data <= 32'd0;
-        end else if (read_ready) begin
+        end else if (read_taken) begin
             read_data <= read_value;
         end else if (fetch_end) begin
             read_data <= window_read_data[31:0];
@@ -484,6 +497,8 @@ module fcc_register_file #(
     always @(posedge core_clk) begin
         command_seen <= command_toggle;
         core_in_reset <= ~core_reset_n;
+        core_reset_held <= core_in_reset;
+        core_reset_settled <= core_reset_held;
     end
 
     always @(posedge core_clk) begin
@@ -496,7 +511,6 @@ module fcc_register_file #(
             start_flag <= 1'b0;
             order_count <= 16'd0;
             window_request <= 1'b0;
-            response_toggle <= 1'b0;
         end else begin
             start_pulse <= start_accept;
             busy <= start_accept | (busy & ~(field_finished & shots_idle));
@@ -505,13 +519,23 @@ module fcc_register_file #(
             framing_flag <= framing_error | (framing_flag & ~clear[1]);
             start_flag <= start_refuse | (start_flag & ~clear[2]);
             window_request <= window_command | (window_request & ~window_done);
-            response_toggle <= response_toggle ^ window_done;
 
             if (start_accept) begin
                 order_count <= 16'd0;
             end else if (order_error & ~&order_count) begin
                 order_count <= order_count + 16'd1;
             end
+        end
+    end
+
+    // The answer toggle is cleared by the control reset alone, so that a bank access finished
+    // inside a core reset is still reported. A window access that reaches the bank finishes two
+    // edges after it, even in reset, and a start is answered only when the core acts on it.
+    always @(posedge core_clk) begin
+        if (!ctrl_reset_n) begin
+            response_toggle <= 1'b0;
+        end else begin
+            response_toggle <= response_toggle ^ (window_done | (start_request & core_reset_n));
         end
     end
 

@@ -38,6 +38,8 @@ module fcc_shot_interpolator (
     reg          write_cycle;
     reg  [8:0]   stage_valid;
     reg  [6:0]   floor_register;
+    reg  [6:0]   floor_previous;
+    reg          shots_closed;
     reg  [6:0]   limit;
     reg          limit_valid;
 
@@ -91,7 +93,15 @@ module fcc_shot_interpolator (
 
     always @(posedge clk) begin
         floor_register <= shot_in_row_floor;
+        floor_previous <= floor_register;
     end
+
+    // A floor of 127 says that the stripe's shots have all been taken. The limit then stays
+    // closed until the next stripe start, because the source presents that stripe's first floor
+    // before the start while the rows in the ring still belong to the stripe that ended.
+    wire floor_closed = (floor_register == 7'd127);
+    wire floor_lowered = (floor_register < floor_previous);
+    wire limit_open = limit_valid & ~shots_closed;
 
     always @(posedge clk) begin
         if (!reset_n || stripe_start) begin
@@ -103,9 +113,17 @@ module fcc_shot_interpolator (
         end
     end
 
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            shots_closed <= 1'b0;
+        end else begin
+            shots_closed <= floor_closed | (shots_closed & ~stripe_start);
+        end
+    end
+
     assign row_floor = floor_register;
     assign shot_in_row_limit = limit;
-    assign shot_in_row_limit_valid = limit_valid & reset_n;
+    assign shot_in_row_limit_valid = limit_open & reset_n;
 
     // stage 0: input register
     wire        stage0_clock;
@@ -123,7 +141,7 @@ module fcc_shot_interpolator (
     always @(posedge stage0_clock) begin
         stage0_shot <= shot_in_data;
         stage0_limit <= limit;
-        stage0_limit_valid <= limit_valid;
+        stage0_limit_valid <= limit_open;
     end
 
     // cell and fractions
@@ -143,7 +161,7 @@ module fcc_shot_interpolator (
     // The compares run beside the row clamp, off the path to the bank pins.
     wire row_above_floor = row_last ? ({1'b0, floor_register} <= last_row) : (scaled_y[14:8] >= floor_register);
     wire row_below_limit = row_last ? ({1'b0, stage0_limit} >= last_row) : (scaled_y[14:8] <= stage0_limit);
-    wire in_order = stage0_limit_valid & row_above_floor & row_below_limit;
+    wire in_order = stage0_limit_valid & row_above_floor & row_below_limit & ~floor_closed & ~floor_lowered;
 
     // bank addresses
     // Where the next column or row is clamped, the bank of the other parity
