@@ -73,7 +73,8 @@ its own domain, so no output depends combinationally on an input.
      - out
      - ``core_clk``
      - ``shot_in_row_limit`` is meaningful. Low from a stripe start until
-       coarse rows 0 and 1 are written.
+       coarse rows 0 and 1 are written, and from one cycle after a floor of
+       127 is sampled until the next stripe start (see Field ring).
    * - ``shot_in_row_floor[6:0]``
      - in
      - ``core_clk``
@@ -127,8 +128,9 @@ Density is accepted only between a stripe start and the last beat of the
 stripe, density row 2H-1, where H is the stripe height in coarse rows. Beats
 arrive row by row, columns 0 to 127. After an acceptance at edge *e*,
 ``dens_tready`` stays low until edge *e* + 7 at least, so the next beat can be
-taken at *e* + 8 at the earliest. The block lowers ``dens_tready`` for longer
-when the field ring is full (see Field ring).
+taken at *e* + 8 at the earliest. After every beat but the stripe's last,
+and unless the field ring is full, ``dens_tready`` is high again at edge
+*e* + 8. A full ring holds it low for longer (see Field ring).
 
 The block numbers beats itself and uses each beat as the node that it
 expects. A beat sets the sticky ``FRAMING_ERROR`` flag when any of these
@@ -143,7 +145,8 @@ Shot links
 ~~~~~~~~~~
 
 A shot taken at edge *t* leaves on ``shot_out_data`` with ``shot_out_valid``
-high after edge *t* + 9 when no earlier shot is still waiting at the output.
+high after edge *t* + 9 when no earlier shot is still waiting at the output,
+and otherwise after the edge at which the shot ahead of it is delivered.
 Shots leave in the order in which they were taken. At most eleven shots are
 inside the block, taken but not yet delivered, and ``shot_in_ready`` is
 low whenever a taken shot could exceed that. No shot is ever dropped or
@@ -151,7 +154,8 @@ duplicated while the core domain is out of reset.
 
 ``shot_in_ready`` is also low for one cycle for each field node that the
 combiner writes, because that cycle's field-bank access belongs to the write.
-With density at full rate this costs one cycle in sixteen on average.
+With density at full rate this costs one cycle in sixteen on average. While
+the core domain is out of reset, ``shot_in_ready`` is low for no other reason.
 
 Field ring
 ~~~~~~~~~~
@@ -163,11 +167,17 @@ be written yet stops the density path until ``floor`` rises.
 
 A shot in cell row *r* uses coarse rows *r* and *r* + 1, or row *r* alone in
 the last row of the stripe. ``shot_in_row_limit`` is the highest *r* for which
-every coarse row from 0 up to min(*r* + 1, H - 1) has been written.
-``shot_in_row_limit_valid`` rises, and ``shot_in_row_limit`` first changes,
-no earlier than the edge at which the last node of the coarse row that they
-report is written into the banks. Both are monotonic within a stripe. At a
-stripe start both drop to zero.
+every coarse row from 0 up to min(*r* + 1, H - 1) has been written. Each
+rise of ``shot_in_row_limit``, and the rise of its valid, happens at the edge
+at which the last node of the coarse row that it reports is written into the
+banks. When the block samples a floor of 127 at edge *k*,
+``shot_in_row_limit_valid`` is low from just after edge *k* + 1 until the
+next stripe start, whatever floor is presented meanwhile. This does not clear
+``shot_in_row_limit``, which still rises as the stripe's remaining rows are
+written. Within a stripe the limit is monotonic, and so is its valid until it
+drops in this way. At a stripe start both drop to zero, by the edge at which
+the response of the ``CONTROL.START`` write is taken. In a stripe whose floor
+is 127 at its start, the valid therefore stays low throughout.
 
 The shot source must keep these rules, which together guarantee that the ring
 never deadlocks and that no shot reads a row that is missing or overwritten:
@@ -176,22 +186,29 @@ never deadlocks and that no shot reads a row that is missing or overwritten:
    cell row is at most ``shot_in_row_limit``.
 #. Never lower ``shot_in_row_floor`` within a stripe, and keep it at most six
    rows below the cell row of the next shot to be offered.
-#. Once the last shot of a stripe has been taken, and for a stripe without
-   shots from its start, drive ``shot_in_row_floor`` to 127.
+#. Keep ``shot_in_row_floor`` at most 126 while shots of the stripe remain to
+   be offered. Once the last shot of a stripe has been taken, and for a
+   stripe without shots from its start, drive it to 127. A floor of 127
+   therefore says that the stripe's shots have all been taken.
 #. Present the new stripe's first floor before software starts the stripe.
 
-A shot is **in order** when, at the edge that takes it,
-``shot_in_row_limit_valid`` is high and ``floor`` <= *r* <=
-``shot_in_row_limit``, with ``floor`` sampled at that edge and the limit as
-driven in the cycle before it. A shot that is not in order passes with unity
-dose factor and zero offsets, so that ``shot_out_data`` equals
-``shot_in_data``, with the same latency. It sets the sticky ``ORDER_ERROR``
-flag and increments ``ORDER_COUNT``.
+A shot in cell row *r* taken at edge *t* is **in order** when all of these
+hold, with ``floor`` sampled at edge *t*, and the limit and its valid as
+driven in the cycle before *t*:
+
+- ``shot_in_row_limit_valid`` is high;
+- ``floor`` <= *r* <= ``shot_in_row_limit``;
+- ``floor`` is not 127;
+- ``floor`` is at least the floor sampled at edge *t* - 1.
+
+A shot that is not in order passes with unity dose factor and zero offsets,
+so that ``shot_out_data`` equals ``shot_in_data``, with the same latency. It
+sets the sticky ``ORDER_ERROR`` flag and increments ``ORDER_COUNT``.
 
 Deflection pipe
 ~~~~~~~~~~~~~~~
 
-``defl_out_valid`` after edge *t* + 2 equals ``defl_in_valid`` at edge *t*,
+``defl_out_valid`` after edge *t* + 1 equals ``defl_in_valid`` at edge *t*,
 and when it is high ``defl_out_data`` equals the ``defl_in_data`` taken at
 edge *t*. When ``defl_out_valid`` is low the data is undefined. Deflection bit
 *i* leaves at the same height on the east edge as it enters on the west edge.
@@ -205,11 +222,14 @@ low, after setting the stripe height, origin, pitches and coefficients, and
 after loading the weights. The start copies every one of those registers into
 core-domain shadow registers, clears the row counters, ``ORDER_COUNT``,
 ``shot_in_row_limit`` and ``shot_in_row_limit_valid``, and sets ``BUSY``. A
-later write to a control register changes no stripe that has started.
+later write to a control register changes no stripe that has started. The
+start write is answered after the core domain has acted on it, so ``BUSY``
+reads 1 once an OKAY response to a start that started a stripe is seen.
 
 ``BUSY`` stays high until the stripe's last field node, row H-1 column 127,
-is written and no shot is inside the block. A start written while ``BUSY`` is
-high is ignored and sets the sticky ``START_ERROR`` flag. The stripe must be
+is written and no shot is inside the block, and falls within two
+``core_clk`` cycles once both hold. A start written while ``BUSY`` is high
+is ignored and sets the sticky ``START_ERROR`` flag. The stripe must be
 idle on both links when it is started, which ``BUSY`` low guarantees for the
 field side only: software must also know that the shot source has finished.
 
@@ -256,28 +276,51 @@ and ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
 ``axi_rvalid``. ``STATUS.CORE_RESET`` reads 1 while the core domain is in
 reset.
 
-While the core domain is in reset, window accesses (``WIN_WDATA_HI`` writes
-and ``WIN_RDATA_LO`` reads) complete with SLVERR and have no effect. A window
-access in progress when the core reset starts completes with OKAY or SLVERR,
-and the addressed word then holds its old or its new value, never a mixture.
-Both resets together act as each does alone.
+While ``STATUS.CORE_RESET`` reads 1, window accesses (``WIN_WDATA_HI`` writes
+and ``WIN_RDATA_LO`` reads) and ``CONTROL.START`` writes are refused. They
+complete with SLVERR and have no effect. One taken while it reads 0 and cut
+short by a core reset is answered by what it did:
+
+- A ``WIN_WDATA_HI`` write answers OKAY exactly when its word was written
+  into the bank, and otherwise SLVERR with the bank word unchanged. The
+  ``WIN_WDATA_HI`` register holds the written value in both cases.
+- A ``WIN_RDATA_LO`` read answers OKAY with the word exactly when the bank
+  was read, and otherwise SLVERR with zero data.
+- A start whose command reaches the core domain while it is in reset answers
+  SLVERR and has no effect.
+
+A start answered OKAY has taken effect (the stripe has started or
+``START_ERROR`` is set). Both resets together act as each does alone.
 
 Register access
 ---------------
 
-The slave handles one transaction at a time. A write is taken when
-``axi_awvalid`` and ``axi_wvalid`` are both high, and ``axi_awready`` and
-``axi_wready`` rise together for that one cycle. When a write and a read are
-offered in the same cycle, the write is taken first, so a read of the
-register just written returns the new value. ``axi_wstrb`` is ignored: every
-write writes all 32 bits, and software must write whole words.
+The slave handles one transaction at a time. Once ``axi_awvalid`` and
+``axi_wvalid`` are both high, ``axi_awready`` and ``axi_wready`` rise
+together for one cycle. A write is taken at an edge where ``axi_awvalid``,
+``axi_awready``, ``axi_wvalid`` and ``axi_wready`` are all high, and a read
+at an edge where ``axi_arvalid`` and ``axi_arready`` are both high. Writes
+and reads act only at that edge, so a transfer that the master withdraws in
+its own reset while the ready is high has no effect and gets no response.
+When a write and a read are offered in the same cycle, the write is taken
+first, so a read of the register just written returns the new value.
+``axi_wstrb`` is ignored: every write writes all 32 bits, and software must
+write whole words.
 
-``axi_rdata`` and ``axi_rresp`` hold the last read response until the next
-one, and are zero from a control reset until the first read after it.
+A response is valid from just after the edge that takes its request, with
+two exceptions. The response to a ``CONTROL.START`` write that is not
+refused is valid from just after the next ``ctrl_clk`` edge, and a window
+access that is not refused answers within three ``ctrl_clk`` cycles of the
+edge that takes it. A start or window access cut short by a core reset also
+answers within three ``ctrl_clk`` cycles. ``axi_rdata`` and ``axi_rresp``
+hold the last read response until the next read is taken, and are zero from
+a control reset until the first read after it.
 
 An address that is not in the table below, or that is not a multiple of four,
 gives SLVERR: a read returns zero and a write has no effect. Reserved bits
-read zero and ignore writes. Every register resets to zero.
+read zero and ignore writes. A write to ``ORDER_COUNT``, ``WIN_RDATA_LO`` or
+``WIN_RDATA_HI`` completes with OKAY and has no effect. Every register resets
+to zero.
 
 Registers
 ---------
@@ -336,16 +379,16 @@ Registers
      - RW
      - Bits 27..0: bits 59..32 of the word. A write also writes the word
        {``WIN_WDATA_HI``, ``WIN_WDATA_LO``} into the bank and tile of
-       ``WIN_ADDR``; the response follows the bank write. While ``BUSY`` is
-       high or the core domain is in reset, the write completes with SLVERR
-       and has no effect, on the register either.
+       ``WIN_ADDR``, and the response follows the bank write. While
+       ``BUSY`` or ``STATUS.CORE_RESET`` reads 1, the write is refused with
+       SLVERR and has no effect, on the register either.
    * - 0x02C
      - ``WIN_RDATA_LO``
      - R
      - A read fetches the word at ``WIN_ADDR`` from its bank, returns bits
-       31..0 and keeps bits 59..32 for ``WIN_RDATA_HI``. While ``BUSY`` is
-       high or the core domain is in reset, the read returns zero with SLVERR
-       and fetches nothing.
+       31..0 and keeps bits 59..32 for ``WIN_RDATA_HI``. While ``BUSY`` or
+       ``STATUS.CORE_RESET`` reads 1, the read is refused, returns zero with
+       SLVERR and fetches nothing.
    * - 0x030
      - ``WIN_RDATA_HI``
      - R
@@ -366,8 +409,7 @@ Registers
 
 A write to ``STATUS`` clears each sticky flag whose bit is 1, and a flag that
 is set by an event in the same cycle as its clear stays set. A read that
-begins after the response of a write sees that write's effect, including
-``BUSY`` after a start.
+begins after the response of a write sees that write's effect.
 
 Weight words
 ~~~~~~~~~~~~
@@ -426,12 +468,18 @@ Where requests meet
        ``OVERFLOW`` set.
    * - Start while ``BUSY``
      - Ignored, ``START_ERROR`` set.
-   * - Shot outside [``floor``, limit], or before the limit is valid
+   * - Shot not in order: outside [``floor``, limit], while the limit is
+       not valid, at a floor of 127 or at the edge that lowers the floor
      - Passed unchanged, ``ORDER_ERROR`` set, ``ORDER_COUNT`` incremented.
    * - Density beat with a framing fault
      - Used as the expected node, ``FRAMING_ERROR`` set.
    * - Core reset during a window access
-     - OKAY or SLVERR; the word holds its old or its new value.
+     - OKAY exactly when the bank word was written or read. Otherwise
+       SLVERR, and the bank word is unchanged.
+   * - Start and core reset
+     - SLVERR and no effect while ``STATUS.CORE_RESET`` reads 1, or when the
+       command reaches the core domain in reset. Otherwise OKAY once the
+       stripe has started or ``START_ERROR`` is set.
    * - Control reset during a stripe
      - The stripe continues with its shadow registers.
 

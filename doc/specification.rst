@@ -295,8 +295,8 @@ Shot pipeline
 The latency is 9 cycles from the accepting edge to ``shot_out_valid``,
 against a limit of 10. The pipeline never stalls. An output buffer of eleven
 entries absorbs back-pressure from ``shot_out_ready``, because
-``shot_in_ready`` is a registered credit signal and a credit returns two
-edges after its shot leaves.
+``shot_in_ready`` is a registered credit signal and a shot's credit takes a
+new shot at the edge after the one that delivers it (Output buffer, below).
 
 Field ring
 ----------
@@ -322,6 +322,16 @@ first shots of the new stripe still need.
 states that rows 0 and 1 are written. Without it, the zero that a start
 leaves on the limit would admit a row-0 shot before those rows exist, and the
 shot would be corrected with the previous stripe's field.
+
+The same hazard lies between two stripes. The source presents the next
+stripe's first floor before the start, while the limit and the ring still
+hold the stripe that ended, so a shot of the new stripe could be admitted
+and corrected from the old rows. A floor of 127 says that the stripe's shots
+have all been taken, which is why the source keeps the floor at most 126
+until then. Once the block sees 127 it holds ``shot_in_row_limit_valid`` low
+until the next start. The source rules forbid a lower floor within a stripe,
+so a lowered floor marks the next stripe at the ports, and a shot taken at a
+floor of 127 or at the edge that lowers the floor is not in order.
 
 ``STATUS.BUSY`` covers the end of a stripe. Coarse rows H-2 and H-1 are
 emitted after the last density beat, 256 nodes at one every 8 cycles, which
@@ -465,12 +475,12 @@ Output buffer
 ~~~~~~~~~~~~~
 
 A shot holds one output-buffer credit from the edge that accepts it until the
-credit is back at the input. The shot leaves 9 cycles after acceptance at the
-earliest, and because ``shot_in_ready`` is registered, the freed credit
-reaches the input two edges after the shot leaves. Each credit is therefore
-held for 9 + 2 = 11 cycles, and one shot per cycle needs 11 entries. With 9
-entries the rate would fall to between 818 and 900 shots per 1000 cycles,
-below the 937 required.
+credit takes a new shot. Because ``shot_in_ready`` is registered, that is the
+edge after the one that delivers the shot. Without back-pressure a shot taken
+at edge *t* is delivered at *t* + 10 and the next shot on its credit is taken
+at *t* + 11, so each credit is held for 11 cycles and one shot per cycle
+needs 11 entries. With 9 entries the rate would fall to between 818 and 900
+shots per 1000 cycles, below the 937 required.
 
 Partial-sum schedule
 ~~~~~~~~~~~~~~~~~~~~
