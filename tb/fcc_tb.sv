@@ -67,6 +67,7 @@ module fcc_tb;
         logic [1:0]  wait_mode;
         logic [2:0]  expect_mode;
         logic        differs;
+        logic        lowers;
         logic [7:0]  tag;
         logic [7:0]  row;
         logic [7:0]  floor;
@@ -92,6 +93,7 @@ module fcc_tb;
         logic [2:0]  response;
         logic [31:0] data;
         logic [63:0] handshake;
+        logic [63:0] completed;
     } axi_result_t;
 
     // clocks and resets
@@ -366,8 +368,15 @@ module fcc_tb;
     bit limit_previous_valid = 1'b0;
     int limit_previous = 0;
     int limit_floor = 0;
+    bit limit_closed = 1'b0;
+    bit limit_start_closed = 1'b0;
+    longint limit_closed_edge = 0;
+    bit limit_closed_known = 1'b0;
+    logic [1:0] limit_closed_faults = 2'b0;
+    int limit_closed_value = 0;
 
     int start_handshakes = 0;
+    longint core_reset_edge = -1;
 
     function automatic logic [33:0] density_beat(int index);
         logic [31:0] data;
@@ -414,7 +423,30 @@ module fcc_tb;
                 fail($sformatf("shot_in_row_limit fell from %0d to %0d", limit_previous, shot_in_row_limit));
             end
         end
-        if (limit_epoch_active && limit_previous_valid && shot_in_row_limit_valid !== 1'b1 && !core_quiet) begin
+
+        // floor 127 sampled at edge k: the valid is low from just after edge k+1 until the next start,
+        // and the limit keeps its value meanwhile. A core reset leaves the limit undefined.
+        if (core_quiet) limit_closed = 1'b0;
+        if (limit_epoch_active && !limit_closed && shot_in_row_floor == 7'd127 && !core_quiet) begin
+            limit_closed = 1'b1;
+            limit_closed_edge = cycle;
+            limit_closed_known = 1'b0;
+            limit_closed_faults = 0;
+        end
+        if (limit_epoch_active && limit_closed && cycle >= limit_closed_edge + 2 && !core_quiet) begin
+            if (shot_in_row_limit_valid !== 1'b0 && !limit_closed_faults[0]) begin
+                fail($sformatf("shot_in_row_limit_valid high %0d cycles after the floor of 127 at edge %0d (floor now %0d)",
+                               cycle - limit_closed_edge, limit_closed_edge, shot_in_row_floor));
+                limit_closed_faults[0] = 1'b1;
+            end
+            if (!limit_closed_known) begin
+                limit_closed_value = shot_in_row_limit;
+                limit_closed_known = 1'b1;
+            end else if (shot_in_row_limit != 7'(limit_closed_value) && !limit_closed_faults[1]) begin
+                fail($sformatf("shot_in_row_limit changed from %0d to %0d while its valid is held low", limit_closed_value, shot_in_row_limit));
+                limit_closed_faults[1] = 1'b1;
+            end
+        end else if (limit_epoch_active && limit_previous_valid && shot_in_row_limit_valid !== 1'b1 && !core_quiet) begin
             fail("shot_in_row_limit_valid fell within a stripe");
         end
         if (monitors_armed && limit_must_be_low && shot_in_row_limit_valid !== 1'b0) begin
@@ -527,6 +559,7 @@ module fcc_tb;
     longint tag_accept_cycle [0:255];
     bit field_count_active = 1'b0;
     int field_writes = 0;
+    logic [6:0] floor_sampled_previous = 7'd0;
 
     initial begin
         source_offer = '0;
@@ -583,12 +616,16 @@ module fcc_tb;
         limit_track_valid = shot_in_row_limit_valid === 1'b1;
         limit_track_value = shot_in_row_limit;
 
-        // acceptance
+        // acceptance, with a floor of 127 or a floor lowered at this edge never in order
         if (shot_in_valid && shot_in_ready === 1'b1) begin
-            in_order = shot_in_row_limit_valid === 1'b1 && shot_in_row_floor <= source_offer.row && source_offer.row <= shot_in_row_limit;
+            in_order = shot_in_row_limit_valid === 1'b1 && shot_in_row_floor <= source_offer.row && source_offer.row <= shot_in_row_limit
+                       && shot_in_row_floor != 7'd127 && shot_in_row_floor >= floor_sampled_previous;
+            if (source_offer.lowers && shot_in_row_floor >= floor_sampled_previous) begin
+                fail($sformatf("shot in row %0d taken after the edge that lowered the floor to %0d", source_offer.row, shot_in_row_floor));
+            end
             case (source_offer.expect_mode)
-                EXPECT_IN_ORDER: if (!in_order) fail($sformatf("shot in row %0d not in order (floor %0d, limit %0d valid %b)", source_offer.row, shot_in_row_floor, shot_in_row_limit, shot_in_row_limit_valid));
-                EXPECT_OUT_OF_ORDER: if (in_order) fail($sformatf("shot in row %0d meant to be out of order was in order (floor %0d, limit %0d)", source_offer.row, shot_in_row_floor, shot_in_row_limit));
+                EXPECT_IN_ORDER: if (!in_order) fail($sformatf("shot in row %0d not in order (floor %0d, before %0d, limit %0d valid %b)", source_offer.row, shot_in_row_floor, floor_sampled_previous, shot_in_row_limit, shot_in_row_limit_valid));
+                EXPECT_OUT_OF_ORDER: if (in_order) fail($sformatf("shot in row %0d meant to be out of order was in order (floor %0d, before %0d, limit %0d)", source_offer.row, shot_in_row_floor, floor_sampled_previous, shot_in_row_limit));
                 EXPECT_AT_LIMIT: if (!in_order || shot_in_row_limit != source_offer.row) fail($sformatf("shot in row %0d not taken exactly at the limit (limit %0d valid %b)", source_offer.row, shot_in_row_limit, shot_in_row_limit_valid));
                 default: ;
             endcase
@@ -694,7 +731,7 @@ module fcc_tb;
                     floor_next = entry.floor[6:0];
                     void'(shot_program.pop_front());
                 end else begin
-                    if (entry.floor[6:0] > floor_next) floor_next = entry.floor[6:0];
+                    if (entry.lowers || entry.floor[6:0] > floor_next) floor_next = entry.floor[6:0];
                     if (entry.wait_mode == WAIT_NONE || (shot_in_row_limit_valid === 1'b1 && shot_in_row_limit >= entry.row)) begin
                         source_offer = entry;
                         offer_now = 1'b1;
@@ -716,9 +753,11 @@ module fcc_tb;
                 pool_stop = 1'b0;
             end else if (pool_mode && shot_in_row_limit_valid === 1'b1) begin
                 // rows up to two below the limit, floor raised to the lowest row that can still come
+                // and kept below 127, which tells the block that the stripe has no shots left
                 low = shot_in_row_limit - 2;
                 if (low < floor_next) low = floor_next;
                 if (low > shot_in_row_limit) low = shot_in_row_limit;
+                if (low > 126) low = 126;
                 row = random_range(STREAM_SOURCE, low, shot_in_row_limit);
                 index = row * pool_per_row + random_range(STREAM_SOURCE, 0, pool_per_row - 1);
                 entry = '0;
@@ -741,6 +780,7 @@ module fcc_tb;
         end else if (!source_has_offer) begin
             shot_in_valid <= 1'b0;
         end
+        floor_sampled_previous = shot_in_row_floor;
         shot_in_row_floor <= floor_next;
     end
 
@@ -816,6 +856,7 @@ module fcc_tb;
             result.response = {1'b0, axi_bresp};
             result.data = 32'b0;
             result.handshake = write_handshake;
+            result.completed = cycle;
             write_results.push_back(result);
             axi_bready <= 1'b0;
             write_state = 0;
@@ -824,7 +865,8 @@ module fcc_tb;
             if (write_state != 0 && !write_current.keep) begin
                 result.response = RESP_ABANDONED;
                 result.data = 32'b0;
-                result.handshake = write_handshake;
+                result.handshake = (write_state == 2) ? write_handshake : '1;
+                result.completed = '1;
                 write_results.push_back(result);
                 axi_awvalid <= 1'b0;
                 axi_wvalid <= 1'b0;
@@ -834,6 +876,9 @@ module fcc_tb;
             while (write_requests.size() > 0 && !write_requests[0].keep) begin
                 void'(write_requests.pop_front());
                 result.response = RESP_ABANDONED;
+                result.data = 32'b0;
+                result.handshake = '1;
+                result.completed = '1;
                 write_results.push_back(result);
             end
         end
@@ -867,6 +912,7 @@ module fcc_tb;
             result.response = {1'b0, axi_rresp};
             result.data = axi_rdata;
             result.handshake = read_handshake;
+            result.completed = cycle;
             read_results.push_back(result);
             axi_rready <= 1'b0;
             read_state = 0;
@@ -875,7 +921,8 @@ module fcc_tb;
             if (read_state != 0 && !read_current.keep) begin
                 result.response = RESP_ABANDONED;
                 result.data = 32'b0;
-                result.handshake = read_handshake;
+                result.handshake = (read_state == 2) ? read_handshake : '1;
+                result.completed = '1;
                 read_results.push_back(result);
                 axi_arvalid <= 1'b0;
                 axi_rready <= 1'b0;
@@ -884,6 +931,9 @@ module fcc_tb;
             while (read_requests.size() > 0 && !read_requests[0].keep) begin
                 void'(read_requests.pop_front());
                 result.response = RESP_ABANDONED;
+                result.data = 32'b0;
+                result.handshake = '1;
+                result.completed = '1;
                 read_results.push_back(result);
             end
         end
@@ -927,8 +977,7 @@ module fcc_tb;
             write_requests.push_back(request);
         endtask
 
-        static task automatic axi_write_wait(output logic [2:0] response, output longint handshake);
-            axi_result_t result;
+        static task automatic axi_write_result(output axi_result_t result);
             longint deadline;
             deadline = cycle + 4000;
             while (write_results.size() == 0) begin
@@ -936,6 +985,11 @@ module fcc_tb;
                 if (cycle > deadline) finish_fail("AXI write got no response");
             end
             result = write_results.pop_front();
+        endtask
+
+        static task automatic axi_write_wait(output logic [2:0] response, output longint handshake);
+            axi_result_t result;
+            axi_write_result(result);
             response = result.response;
             handshake = longint'(result.handshake);
         endtask
@@ -949,8 +1003,7 @@ module fcc_tb;
             read_requests.push_back(request);
         endtask
 
-        static task automatic axi_read_wait(output logic [2:0] response, output logic [31:0] data);
-            axi_result_t result;
+        static task automatic axi_read_result(output axi_result_t result);
             longint deadline;
             deadline = cycle + 4000;
             while (read_results.size() == 0) begin
@@ -958,8 +1011,25 @@ module fcc_tb;
                 if (cycle > deadline) finish_fail("AXI read got no data");
             end
             result = read_results.pop_front();
+        endtask
+
+        static task automatic axi_read_wait(output logic [2:0] response, output logic [31:0] data);
+            axi_result_t result;
+            axi_read_result(result);
             response = result.response;
             data = result.data;
+        endtask
+
+        // B taken this many core cycles after the write, with bready high from the edge that takes it
+        static task automatic write_timed(logic [11:0] address, logic [31:0] data, logic [2:0] expected, int cycles);
+            axi_result_t result;
+            axi_write_post(address, data);
+            axi_write_result(result);
+            if (result.response != expected) fail($sformatf("write of %h to %h: response %0d, expected %0d", data, address, result.response, expected));
+            if (!axi_gaps && axi_response_delay == 0 && result.completed - result.handshake != 64'(cycles)) begin
+                fail($sformatf("write of %h to %h: response taken %0d cycles after the write, expected %0d", data, address,
+                               result.completed - result.handshake, cycles));
+            end
         endtask
 
         static task automatic axi_write(logic [11:0] address, logic [31:0] data, output logic [2:0] response);
@@ -1154,7 +1224,7 @@ module fcc_tb;
                 if (nodes) begin
                     for (int column = 0; column < 128; column++) begin
                         index = row * 128 + column;
-                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, nodes_mem[index]);
+                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, (row < 127) ? row : 126, nodes_mem[index]);
                         entry.differs = scenario_overflows && nodes_mem[index] !== nodes_other_mem[index];
                         shot_program.push_back(entry);
                     end
@@ -1162,7 +1232,7 @@ module fcc_tb;
                 for (int round = 0; round < pool_rounds; round++) begin
                     for (int k = 0; k < pool_per_row; k++) begin
                         index = row * pool_per_row + k;
-                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, pool_mem[index]);
+                        entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, (row < 127) ? row : 126, pool_mem[index]);
                         entry.differs = scenario_overflows && pool_mem[index] !== pool_other_mem[index];
                         shot_program.push_back(entry);
                     end
@@ -1264,7 +1334,7 @@ module fcc_tb;
                 limit_seen_cycle[i] = -1;
             end
             if (density_mode == 1) density_load(scenario_height, 1'b1);
-            write_ok(REG_CONTROL, 32'h1);
+            write_timed(REG_CONTROL, 32'h1, RESP_OKAY, 4);
             wait_cycles(2);
             if (shot_in_row_limit_valid !== 1'b0 || shot_in_row_limit !== 7'd0) begin
                 fail($sformatf("limit %0d valid %b after a start, expected both zero", shot_in_row_limit, shot_in_row_limit_valid));
@@ -1272,18 +1342,30 @@ module fcc_tb;
             limit_height = scenario_height;
             limit_previous_valid = 1'b0;
             limit_floor = shot_in_row_floor;
+            limit_closed = 1'b0;
+            limit_start_closed = shot_in_row_floor == 7'd127;
             limit_epoch_active = 1'b1;
             read_status(status);
             if (!status[STATUS_BUSY]) fail("BUSY low after a start");
             if (status[STATUS_START_ERROR] != expect_start_error) fail($sformatf("START_ERROR %b after a start", status[STATUS_START_ERROR]));
         endtask
 
-        static task automatic finish_stripe();
+        // A stripe that ends with the floor at 127 holds the limit that it had then, with the valid low.
+        // That is row H-1 once the last row's shots are taken, and 0 for a stripe without shots.
+        static task automatic finish_stripe(bit any_end_limit = 1'b0);
+            int expected;
             wait_density_done();
             wait_shots_idle();
             wait_busy_low();
             wait_cycles(4);
-            if (shot_in_row_limit_valid !== 1'b1 || shot_in_row_limit != 7'(limit_height - 1)) begin
+            expected = limit_start_closed ? 0 : limit_height - 1;
+            if (limit_closed) begin
+                wait_cycles(2);
+                if (shot_in_row_limit_valid !== 1'b0 || (!any_end_limit && shot_in_row_limit != 7'(expected))) begin
+                    fail($sformatf("limit %0d valid %b at the end of a stripe of %0d rows with the floor at 127, expected %0d valid 0",
+                                   shot_in_row_limit, shot_in_row_limit_valid, limit_height, expected));
+                end
+            end else if (shot_in_row_limit_valid !== 1'b1 || shot_in_row_limit != 7'(limit_height - 1)) begin
                 fail($sformatf("limit %0d valid %b at the end of a stripe of %0d rows", shot_in_row_limit, shot_in_row_limit_valid, limit_height));
             end
         endtask
@@ -1320,6 +1402,7 @@ module fcc_tb;
                     if (kind == RESET_CORE || kind == RESET_BOTH) begin
                         @(negedge core_clk);
                         core_rst_n = 1'b0;
+                        core_reset_edge = cycle;
                         repeat (4) @(posedge core_clk);
                         @(negedge core_clk);
                         core_rst_n = 1'b1;
@@ -1372,6 +1455,7 @@ module fcc_tb;
             logic [59:0] word;
             logic [59:0] fresh;
             logic [2:0] response;
+            axi_result_t result;
             longint handshake;
             longint posted;
             int span;
@@ -1402,14 +1486,25 @@ module fcc_tb;
                 axi_write_post(REG_WIN_WDATA_HI, {4'b0, fresh[59:32]});
                 wait_cycles(offset);
                 reset_pulse(kind, 1'b0);
-                axi_write_wait(response, handshake);
+                axi_write_result(result);
+                response = result.response;
                 if (kind == RESET_CORE && response != RESP_OKAY && response != RESP_SLVERR) begin
                     fail($sformatf("window write with a core reset at offset %0d: response %0d", offset, response));
+                end
+                if (response != RESP_ABANDONED && !axi_gaps && result.completed - result.handshake > 8) begin
+                    fail($sformatf("window write with a reset at offset %0d answered %0d cycles after it was taken", offset, result.completed - result.handshake));
                 end
                 if (kind != RESET_CTRL) wait_core_out_of_reset();
                 window_read(bank, 200, word);
                 if (word !== known[bank] && word !== fresh) begin
                     fail($sformatf("window word after a reset at offset %0d reads %h, old %h, new %h", offset, word, known[bank], fresh));
+                end
+
+                // OKAY only for a word written, and nothing written by a write that was never taken
+                if (response == RESP_OKAY && word !== fresh) fail($sformatf("window write OKAY with a reset at offset %0d, but the word is old", offset));
+                if (response == RESP_SLVERR && word !== known[bank]) fail($sformatf("window write SLVERR with a reset at offset %0d, but the word is new", offset));
+                if (response == RESP_ABANDONED && result.handshake == '1 && word !== known[bank]) begin
+                    fail($sformatf("window write abandoned before it was taken, reset at offset %0d, wrote the word", offset));
                 end
                 if (word === fresh) written++;
                 else kept++;
@@ -1425,10 +1520,13 @@ module fcc_tb;
         static task automatic sweep_window_read(int kind);
             logic [2:0] response;
             logic [31:0] data;
+            logic [59:0] other;
+            axi_result_t result;
             longint posted;
             int span;
 
             window_write(1, 201, 60'h0AB_CDEF_0123_4567);
+            window_write(1, 202, 60'h054_3210_89AB_CDEF);
             write_ok(REG_WIN_ADDR, 32'h1C9);
             posted = cycle;
             axi_read_post(REG_WIN_RDATA_LO);
@@ -1436,13 +1534,22 @@ module fcc_tb;
             span = int'(cycle - posted);
             for (int offset = 0; offset <= span + 2; offset++) begin
                 step = $sformatf("window read with reset kind %0d at offset %0d", kind, offset);
+
+                // WIN_RDATA_HI shows whether the bank was read
+                window_read(1, 202, other);
+                write_ok(REG_WIN_ADDR, 32'h1C9);
                 axi_read_post(REG_WIN_RDATA_LO);
                 wait_cycles(offset);
                 reset_pulse(kind, 1'b0);
-                axi_read_wait(response, data);
+                axi_read_result(result);
+                response = result.response;
+                data = result.data;
                 if (response == RESP_OKAY && data !== 32'h0123_4567) fail($sformatf("window read with a core reset at offset %0d returned %h with OKAY", offset, data));
+                if (response == RESP_SLVERR && data !== 32'h0) fail($sformatf("window read with a core reset at offset %0d returned %h with SLVERR", offset, data));
                 if (response != RESP_OKAY && response != RESP_SLVERR) fail($sformatf("window read with a core reset at offset %0d: response %0d", offset, response));
+                if (result.completed - result.handshake > 8) fail($sformatf("window read with a core reset at offset %0d answered %0d cycles after it was taken", offset, result.completed - result.handshake));
                 wait_core_out_of_reset();
+                read_expect(REG_WIN_RDATA_HI, (response == RESP_OKAY) ? 32'h0AB_CDEF : 32'h054_3210);
             end
             read_expect(REG_WIN_RDATA_LO, 32'h0123_4567);
             read_expect(REG_WIN_RDATA_HI, 32'h0AB_CDEF);
@@ -1454,6 +1561,8 @@ module fcc_tb;
             limit_height = scenario_height;
             limit_previous_valid = 1'b0;
             limit_floor = shot_in_row_floor;
+            limit_closed = 1'b0;
+            limit_start_closed = shot_in_row_floor == 7'd127;
             limit_epoch_active = 1'b1;
             limit_must_be_low = 1'b0;
             density_load(scenario_height, 1'b0);
@@ -1464,11 +1573,14 @@ module fcc_tb;
         static task automatic sweep_start(int kind);
             logic [2:0] response;
             logic [31:0] status;
-            longint handshake;
+            axi_result_t result;
             longint posted;
             int span;
             bit config_lost;
             int started;
+            bit taken;
+            bit refused;
+            int edge_offset;
 
 
             load_scenario("probe");
@@ -1493,15 +1605,34 @@ module fcc_tb;
                 axi_write_post(REG_CONTROL, 32'h1);
                 wait_cycles(offset);
                 reset_pulse(kind, 1'b1);
-                axi_write_wait(response, handshake);
-                if (kind == RESET_CORE && response != RESP_OKAY) fail($sformatf("start with a core reset at offset %0d: response %0d", offset, response));
+                axi_write_result(result);
+                response = result.response;
+
+                // with the core reset low at edges n to n+3, a start taken at n+1 to n+4 is refused,
+                // one taken at n or earlier starts and is ended by the reset
+                taken = result.handshake != '1;
+                edge_offset = taken ? int'(longint'(result.handshake) - core_reset_edge) : 0;
+                refused = kind != RESET_CTRL && taken && edge_offset >= 1 && edge_offset <= 4;
+                if (kind == RESET_CORE && response != (refused ? RESP_SLVERR : RESP_OKAY)) begin
+                    fail($sformatf("start taken %0d edges after the core reset began: response %0d, expected %0d", edge_offset, response, refused ? RESP_SLVERR : RESP_OKAY));
+                end
+                if (kind == RESET_BOTH && response != RESP_ABANDONED && response != (refused ? RESP_SLVERR : RESP_OKAY)) begin
+                    fail($sformatf("start taken %0d edges after both resets began: response %0d", edge_offset, response));
+                end
+                if (response != RESP_ABANDONED && result.completed - result.handshake > 8) begin
+                    fail($sformatf("start with a reset at offset %0d answered %0d cycles after it was taken", offset, result.completed - result.handshake));
+                end
                 wait_cycles(20);
                 if (kind != RESET_CTRL) wait_core_out_of_reset();
                 read_status(status);
                 if (status[STATUS_START_ERROR]) fail($sformatf("START_ERROR after a reset at offset %0d of a start", offset));
                 if (status[STATUS_BUSY]) begin
+                    if (!taken) fail($sformatf("a start that was never taken, reset at offset %0d, started a stripe", offset));
+                    else if (kind != RESET_CTRL && edge_offset <= 4) fail($sformatf("stripe running after a start taken %0d edges after the core reset began", edge_offset));
                     started++;
                     probe_stripe_after_start();
+                end else if (response == RESP_OKAY && kind == RESET_CTRL) begin
+                    fail($sformatf("start with a control reset at offset %0d answered OKAY with no effect", offset));
                 end
                 config_lost = kind != RESET_CORE;
             end
@@ -1666,7 +1797,7 @@ module fcc_tb;
             end
             shot_program.push_back(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 1, 2, pool_pair(1, 9)));
             shot_program.push_back(floor_entry(127));
-            finish_stripe();
+            finish_stripe(1'b1);
             read_expect(REG_ORDER_COUNT, 32'd1);
             read_expect(REG_STATUS, 32'h100);
         endtask
@@ -2043,6 +2174,8 @@ module fcc_tb;
             read_expect(REG_WIN_WDATA_HI, {4'b0, words[3][59:32]});
             read_slverr(REG_WIN_RDATA_LO);
             read_expect(REG_WIN_RDATA_HI, {4'b0, word[59:32]});
+            write_slverr(REG_CONTROL, 32'h1);
+            read_expect(REG_STATUS, 32'h002);
             @(negedge core_clk);
             core_rst_n = 1'b1;
             limit_must_be_low = 1'b1;
@@ -2499,8 +2632,10 @@ module fcc_tb;
             if (ctrl_clk) @(negedge core_clk);
             ctrl_rst_n = 1'b0;
             density_load(scenario_height, 1'b0);
-            wait_limit(scenario_height - 1);
-            wait_cycles(16);
+
+            // the floor of 127 keeps the limit invalid, so the reset is held for the last two rows' 256 nodes
+            wait_density_done();
+            wait_cycles(2 * 128 * 8 + 64);
             @(negedge core_clk);
             ctrl_rst_n = 1'b1;
             wait_busy_low();
