@@ -810,6 +810,21 @@ module fcc_tb;
     bit r_waiting = 1'b0;
     logic [33:0] r_waiting_value = 34'b0;
 
+    // A master in its own reset may drop its valids at the edge after which the slave raises
+    // ready. The withdrawal tests set the offer edge at which that happens.
+    int write_withdraw_at = 0;
+    int write_offers = 0;
+    int write_offers_taken = 0;
+    bit write_withdrawn = 1'b0;
+    bit write_withdraw_watch = 1'b0;
+    bit write_withdrawn_ready = 1'b0;
+    int read_withdraw_at = 0;
+    int read_offers = 0;
+    int read_offers_taken = 0;
+    bit read_withdrawn = 1'b0;
+    bit read_withdraw_watch = 1'b0;
+    bit read_withdrawn_ready = 1'b0;
+
     always @(posedge ctrl_clk) begin
         bit reset_started;
         axi_result_t result;
@@ -842,16 +857,33 @@ module fcc_tb;
         r_waiting_value = {axi_rresp, axi_rdata};
 
         // write channel
+        if (write_withdraw_watch) begin
+            write_withdrawn_ready = axi_awready === 1'b1 && axi_wready === 1'b1;
+            write_withdraw_watch = 1'b0;
+        end
+        if (write_state == 1 && axi_awvalid && axi_wvalid) write_offers++;
         aw_taken = axi_awvalid && axi_awready === 1'b1;
         w_taken = axi_wvalid && axi_wready === 1'b1;
         if (write_state == 1 && aw_taken != w_taken) fail("write address and data not taken together");
         if (write_state == 1 && aw_taken && w_taken) begin
             write_handshake = cycle;
+            write_offers_taken = write_offers;
             if (write_current.address == REG_CONTROL && write_current.data[0]) start_handshakes <= start_handshakes + 1;
             axi_awvalid <= 1'b0;
             axi_wvalid <= 1'b0;
                 write_response_age = 0;
                 write_state = 2;
+        end else if (write_state == 1 && write_withdraw_at > 0 && write_offers == write_withdraw_at) begin
+            axi_awvalid <= 1'b0;
+            axi_wvalid <= 1'b0;
+            result.response = RESP_ABANDONED;
+            result.data = 32'b0;
+            result.handshake = '1;
+            result.completed = '1;
+            write_results.push_back(result);
+            write_state = 0;
+            write_withdrawn = 1'b1;
+            write_withdraw_watch = 1'b1;
         end else if (write_state == 2 && axi_bvalid === 1'b1 && axi_bready) begin
             result.response = {1'b0, axi_bresp};
             result.data = 32'b0;
@@ -884,6 +916,7 @@ module fcc_tb;
         end
         if (write_state == 0 && write_requests.size() > 0) begin
             write_current = write_requests.pop_front();
+            write_offers = 0;
             aw_delay = axi_gaps ? random_range(STREAM_AXI, 0, 3) : 0;
             w_delay = axi_gaps ? random_range(STREAM_AXI, 0, 3) : 0;
             axi_awaddr <= write_current.address;
@@ -903,11 +936,27 @@ module fcc_tb;
             end
 
         // read channel
+        if (read_withdraw_watch) begin
+            read_withdrawn_ready = axi_arready === 1'b1;
+            read_withdraw_watch = 1'b0;
+        end
+        if (read_state == 1 && axi_arvalid) read_offers++;
         if (read_state == 1 && axi_arvalid && axi_arready === 1'b1) begin
             read_handshake = cycle;
+            read_offers_taken = read_offers;
             axi_arvalid <= 1'b0;
                 read_response_age = 0;
                 read_state = 2;
+        end else if (read_state == 1 && read_withdraw_at > 0 && read_offers == read_withdraw_at) begin
+            axi_arvalid <= 1'b0;
+            result.response = RESP_ABANDONED;
+            result.data = 32'b0;
+            result.handshake = '1;
+            result.completed = '1;
+            read_results.push_back(result);
+            read_state = 0;
+            read_withdrawn = 1'b1;
+            read_withdraw_watch = 1'b1;
         end else if (read_state == 2 && axi_rvalid === 1'b1 && axi_rready) begin
             result.response = {1'b0, axi_rresp};
             result.data = axi_rdata;
@@ -939,6 +988,7 @@ module fcc_tb;
         end
         if (read_state == 0 && read_requests.size() > 0) begin
             read_current = read_requests.pop_front();
+            read_offers = 0;
             ar_delay = axi_gaps ? random_range(STREAM_AXI, 0, 3) : 0;
             axi_araddr <= read_current.address;
             read_state = 1;
@@ -2447,6 +2497,372 @@ module fcc_tb;
             sweep_start(RESET_BOTH);
         endtask
 
+        // shots between stripes
+
+        static task automatic test_stripe_gap();
+            logic [31:0] status;
+
+            step = "stripe A ends with its floor at 127";
+            load_scenario("probe");
+            program_config();
+            program_weights();
+            set_floor(0);
+            start_stripe(1);
+            queue_stripe_shots(1'b0, 1);
+            finish_stripe();
+            read_expect(REG_STATUS, 32'h0);
+            read_expect(REG_ORDER_COUNT, 32'd0);
+
+            // the monitor holds the valid low and the limit at row H-1 from two edges after the floor of 127
+            step = "next stripe's first floor presented with no start: the valid stays low, a shot offered anyway is not in order";
+            set_floor(0);
+            wait_cycles(20);
+            if (shot_in_row_limit_valid !== 1'b0) fail($sformatf("limit %0d valid %b between stripes after the floor fell to 0", shot_in_row_limit, shot_in_row_limit_valid));
+            push_entry(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 0, 0, pool_pair(0, 0)));
+            wait_shots_idle();
+            read_expect(REG_ORDER_COUNT, 32'd1);
+            read_expect(REG_STATUS, 32'h100);
+            write_ok(REG_STATUS, 32'h100);
+
+            step = "stripe B from the floor of 0, in order once its rows are written";
+            start_stripe(1);
+            read_expect(REG_ORDER_COUNT, 32'd0);
+            @(negedge core_clk);
+            for (int index = 0; index < 4; index++) begin
+                shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, 0, 0, pool_pair(0, index)));
+            end
+            wait_density_done();
+            wait_limit(scenario_height - 1);
+            wait_shots_idle();
+
+            // with every row written no field write lowers shot_in_ready, so the shot is taken at the
+            // edge that first samples the lowered floor
+            step = "a shot taken at the edge that lowers the floor is not in order, the next one at that floor is";
+            set_floor(1);
+            begin
+                entry_t entry;
+                entry = shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 1, 0, pool_pair(1, 0));
+                entry.lowers = 1'b1;
+                push_entry(entry);
+            end
+            push_entry(shot_entry(WAIT_NONE, EXPECT_IN_ORDER, 1, 0, pool_pair(1, 1)));
+            wait_shots_idle();
+
+            step = "a shot taken with the floor at 127 is not in order";
+            push_entry(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 1, 127, pool_pair(1, 2)));
+            finish_stripe();
+            read_expect(REG_ORDER_COUNT, 32'd2);
+            read_expect(REG_STATUS, 32'h100);
+            clear_flags();
+
+            step = "a stripe started with the floor still at 127 has no valid limit";
+            start_stripe(1);
+            wait_density_done();
+            push_entry(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 0, 127, pool_pair(0, 3)));
+            finish_stripe();
+            read_expect(REG_ORDER_COUNT, 32'd1);
+            read_expect(REG_STATUS, 32'h100);
+            clear_flags();
+            $display("stripe gap: %0d shots, %0d not in order", shots_accepted, order_errors_seen);
+        endtask
+
+        // A write posted at negedge post_at, with core_rst_n low for length cycles from negedge reset_at
+        // (no reset when negative). Both count from a negedge that a control edge follows.
+        static task automatic write_across_core_reset(logic [11:0] address, logic [31:0] data, int post_at, int reset_at, int length);
+            axi_request_t request;
+            int last;
+            @(negedge core_clk);
+            if (ctrl_clk) @(negedge core_clk);
+            last = (reset_at >= 0 && reset_at + length > post_at) ? reset_at + length : post_at;
+            for (int t = 0; t <= last; t++) begin
+                if (t == post_at) begin
+                    request.address = address;
+                    request.data = data;
+                    request.keep = 1'b0;
+                    write_requests.push_back(request);
+                end
+                if (t == reset_at) begin
+                    core_rst_n = 1'b0;
+                    core_reset_edge = cycle;
+                    limit_epoch_active = 1'b0;
+                end
+                if (reset_at >= 0 && t == reset_at + length) begin
+                    core_rst_n = 1'b1;
+                    limit_must_be_low = 1'b1;
+                end
+                if (t < last) @(negedge core_clk);
+            end
+        endtask
+
+        // A write taken target edges after the reset begins is posted this late, in whole control
+        // cycles so that its lead stays the same.
+        static function automatic int post_delay(int lead, int target);
+            return (target > lead) ? ((target - lead + 1) / 2) * 2 : 0;
+        endfunction
+
+        // cycles from the post to the edge that takes an aligned write, with no reset
+        static task automatic write_lead(logic [11:0] address, logic [31:0] data, int cycles, output int lead);
+            axi_result_t result;
+            longint posted;
+            @(negedge core_clk);
+            if (!ctrl_clk) @(negedge core_clk);
+            posted = cycle + 1;
+            write_across_core_reset(address, data, 0, -1, 0);
+            axi_write_result(result);
+            if (result.response != RESP_OKAY) fail($sformatf("write of %h to %h: response %0d", data, address, result.response));
+            if (result.completed - result.handshake != 64'(cycles)) begin
+                fail($sformatf("write of %h to %h answered %0d cycles after it was taken, expected %0d", data, address, result.completed - result.handshake, cycles));
+            end
+            lead = int'(longint'(result.handshake) - posted);
+        endtask
+
+        // START around a core reset
+
+        static task automatic start_across_reset(int length, int lead, int target, ref int refused, ref int started, ref int ended);
+            axi_result_t result;
+            logic [31:0] status;
+            int edge_offset;
+            int taken_before;
+            longint released;
+
+            step = $sformatf("start %0d edges after a core reset of %0d cycles began", target, length);
+            density_load(scenario_height, 1'b1);
+            write_across_core_reset(REG_CONTROL, 32'h1, post_delay(lead, target), post_delay(lead, target) + lead - target, length);
+            axi_write_result(result);
+            edge_offset = int'(longint'(result.handshake) - core_reset_edge);
+            if (edge_offset != target) fail($sformatf("start taken %0d edges after the reset began, meant %0d", edge_offset, target));
+            if (result.completed - result.handshake > 8) fail($sformatf("start answered %0d cycles after it was taken", result.completed - result.handshake));
+            while (core_rst_n !== 1'b1) @(negedge core_clk);
+            released = cycle;
+            wait_core_out_of_reset();
+            taken_before = density_taken;
+            while (cycle < released + 64) @(negedge core_clk);
+            read_status(status);
+
+            if (edge_offset >= 1 && edge_offset <= length) begin
+                // taken while the core was in reset: refused, with no effect
+                if (result.response != RESP_SLVERR) fail($sformatf("start taken %0d edges into a core reset of %0d cycles: response %0d, expected SLVERR", edge_offset, length, result.response));
+                if (status !== 32'h0) fail($sformatf("STATUS %h after a start refused in a core reset", status));
+                if (density_taken != 0) fail($sformatf("%0d density beats taken after a start refused in a core reset", density_taken));
+                refused++;
+            end else if (edge_offset > length) begin
+                if (result.response != RESP_OKAY) fail($sformatf("start taken %0d edges after a core reset of %0d cycles began: response %0d, expected OKAY", edge_offset, length, result.response));
+                if (status !== 32'h1) fail($sformatf("STATUS %h after a start taken %0d edges after the core reset began, expected 0x1", status, edge_offset));
+                if (density_taken == 0) fail("no density beat taken by the stripe started after the reset");
+                if (edge_offset > length + 2 && result.completed - result.handshake != 4) begin
+                    fail($sformatf("start after the reset answered %0d cycles after it was taken, expected 4", result.completed - result.handshake));
+                end
+                started++;
+            end else begin
+                // taken before the reset reached the core: started, then ended by the reset
+                if (result.response != RESP_OKAY) fail($sformatf("start taken %0d edges before a core reset: response %0d, expected OKAY", -edge_offset, result.response));
+                if (status !== 32'h0) fail($sformatf("STATUS %h after a start ended by a core reset", status));
+                if (density_taken != taken_before) fail("density beat taken after the core reset that ended the stripe");
+                ended++;
+            end
+
+            @(negedge core_clk);
+            density_flush_count++;
+            if (status[STATUS_BUSY]) begin
+                reset_pulse(RESET_CORE, 1'b1);
+                wait_core_out_of_reset();
+            end
+            clear_flags();
+            read_expect(REG_STATUS, 32'h0);
+        endtask
+
+        static task automatic test_start_in_reset();
+            int lead;
+            int refused;
+            int started;
+            int ended;
+            int lengths [2];
+
+            step = "start with no reset: answered one control cycle after it is taken, BUSY reads 1";
+            load_scenario("probe");
+            program_config();
+            set_floor(127);
+            write_lead(REG_CONTROL, 32'h0, 2, lead);
+            read_expect(REG_STATUS, 32'h0);
+            write_timed(REG_CONTROL, 32'h1, RESP_OKAY, 4);
+            read_expect(REG_STATUS, 32'h1);
+            write_timed(REG_CONTROL, 32'h1, RESP_OKAY, 4);
+            read_expect(REG_STATUS, 32'h401);
+            reset_pulse(RESET_CORE, 1'b1);
+            wait_core_out_of_reset();
+            read_expect(REG_STATUS, 32'h0);
+
+            lengths = '{12, 4};
+            foreach (lengths[i]) begin
+                refused = 0;
+                started = 0;
+                ended = 0;
+                for (int target = -4; target <= lengths[i] + 3; target++) begin
+                    start_across_reset(lengths[i], lead, target, refused, started, ended);
+                end
+                $display("start across a core reset of %0d cycles: %0d started and ended by it, %0d refused, %0d started after it",
+                         lengths[i], ended, refused, started);
+            end
+        endtask
+
+        // AXI writes and reads withdrawn at a control reset
+
+        static task automatic control_reset_after(ref bit withdrawn);
+            longint deadline;
+            deadline = cycle + 200;
+            while (!withdrawn) begin
+                @(negedge core_clk);
+                if (cycle > deadline) finish_fail("the transfer was not withdrawn");
+            end
+            ctrl_rst_n = 1'b0;
+            repeat (4) @(posedge ctrl_clk);
+            @(negedge core_clk);
+            ctrl_rst_n = 1'b1;
+            wait_cycles(4);
+        endtask
+
+        static task automatic withdrawn_write(logic [11:0] address, logic [31:0] data, int offers);
+            axi_result_t result;
+            @(negedge core_clk);
+            write_withdrawn = 1'b0;
+            write_withdraw_at = offers - 1;
+            axi_write_post(address, data);
+            control_reset_after(write_withdrawn);
+            write_withdraw_at = 0;
+            axi_write_result(result);
+            if (result.response != RESP_ABANDONED || result.handshake != '1) fail($sformatf("withdrawn write of %h to %h was taken", data, address));
+            if (!write_withdrawn_ready) fail("axi_awready and axi_wready not high at the edge after the valids were withdrawn");
+        endtask
+
+        static task automatic test_withdrawn_write();
+            axi_result_t result;
+            logic [31:0] data;
+            logic [59:0] word;
+            logic [59:0] fresh;
+            logic [59:0] other;
+            int offers;
+
+            step = "edges from offer to handshake";
+            load_scenario("probe");
+            program_config();
+            set_floor(127);
+            @(negedge core_clk);
+            axi_gaps = 1'b0;
+            write_ok(REG_ORIGIN_X, config_mem[1]);
+            offers = write_offers_taken;
+            read_ok(REG_STATUS, data);
+            if (offers < 2 || read_offers_taken < 2) finish_fail($sformatf("write taken at offer edge %0d, read at %0d, no edge to withdraw at", offers, read_offers_taken));
+
+            step = "START withdrawn at a control reset";
+            density_load(scenario_height, 1'b0);
+            withdrawn_write(REG_CONTROL, 32'h1, offers);
+            wait_cycles(40);
+            read_ok(REG_STATUS, data);
+            if (data !== 32'h0 || density_taken != 0) fail($sformatf("STATUS %h and %0d density beats taken after a withdrawn start", data, density_taken));
+            @(negedge core_clk);
+            density_flush_count++;
+            if (data[STATUS_BUSY]) begin
+                reset_pulse(RESET_CORE, 1'b1);
+                wait_core_out_of_reset();
+            end
+            read_expect(REG_STRIPE_HEIGHT, 32'h0);
+
+            step = "STATUS clear of START_ERROR withdrawn at a control reset";
+            write_ok(REG_CONTROL, 32'h1);
+            read_expect(REG_STATUS, 32'h400);
+            withdrawn_write(REG_STATUS, 32'h400, offers);
+            read_expect(REG_STATUS, 32'h400);
+            clear_flags();
+            read_expect(REG_STATUS, 32'h0);
+
+            step = "WIN_WDATA_HI write withdrawn at a control reset";
+            word = {random_word(STREAM_TEST), random_word(STREAM_TEST)};
+            fresh = ~word;
+            window_write(0, 210, word);
+            write_ok(REG_WIN_WDATA_LO, fresh[31:0]);
+            withdrawn_write(REG_WIN_WDATA_HI, {4'b0, fresh[59:32]}, offers);
+            read_expect(REG_WIN_WDATA_HI, 32'h0);
+            read_expect(REG_WIN_WDATA_LO, 32'h0);
+            window_read(0, 210, other);
+            if (other !== word) fail($sformatf("weight word reads %h after a withdrawn write, expected the old %h", other, word));
+
+            // WIN_RDATA_HI keeps the word fetched before, or is cleared by the reset
+            step = "WIN_RDATA_LO read withdrawn at a control reset";
+            window_write(1, 211, 60'h0FE_DCBA_7654_3210);
+            window_read(0, 210, other);
+            write_ok(REG_WIN_ADDR, 32'h1D3);
+            @(negedge core_clk);
+            read_withdrawn = 1'b0;
+            read_withdraw_at = read_offers_taken - 1;
+            axi_read_post(REG_WIN_RDATA_LO);
+            control_reset_after(read_withdrawn);
+            read_withdraw_at = 0;
+            axi_read_result(result);
+            if (result.response != RESP_ABANDONED || result.handshake != '1) fail("withdrawn read of WIN_RDATA_LO was taken");
+            if (!read_withdrawn_ready) fail("axi_arready not high at the edge after the valid was withdrawn");
+            read_ok(REG_WIN_RDATA_HI, data);
+            if (data !== 32'h0 && data !== {4'b0, word[59:32]}) fail($sformatf("WIN_RDATA_HI reads %h after a withdrawn read", data));
+            window_read(1, 211, other);
+            if (other !== 60'h0FE_DCBA_7654_3210) fail($sformatf("weight word reads %h after a withdrawn read", other));
+            window_write(0, 210, fresh);
+            window_read(0, 210, other);
+            if (other !== fresh) fail($sformatf("weight word reads %h, expected %h", other, fresh));
+        endtask
+
+        // window write cut by a core reset
+
+        static task automatic test_window_in_reset();
+            axi_result_t result;
+            logic [59:0] known [0:1];
+            logic [59:0] fresh;
+            logic [59:0] word;
+            int lead;
+            int bank;
+            int edge_offset;
+            int written;
+            int refused;
+
+            step = "window write with no reset: answered three control cycles after it is taken";
+            for (bank = 0; bank < 2; bank++) begin
+                known[bank] = {random_word(STREAM_TEST), random_word(STREAM_TEST)};
+                window_write(bank, 230, known[bank]);
+            end
+            write_ok(REG_WIN_ADDR, 32'd230);
+            write_ok(REG_WIN_WDATA_LO, known[0][31:0]);
+            write_lead(REG_WIN_WDATA_HI, {4'b0, known[0][59:32]}, 8, lead);
+
+            written = 0;
+            refused = 0;
+            for (int target = -10; target <= 8; target++) begin
+                step = $sformatf("window write taken %0d edges after a core reset of 4 cycles began", target);
+                bank = target & 1;
+                fresh = ~known[bank] ^ {28'(random_word(STREAM_TEST)) & 28'h0F0F0F0, 32'(random_word(STREAM_TEST)) & 32'h0F0F0F0F};
+                write_ok(REG_WIN_ADDR, {23'b0, 1'(bank), 8'd230});
+                write_ok(REG_WIN_WDATA_LO, fresh[31:0]);
+                write_across_core_reset(REG_WIN_WDATA_HI, {4'b0, fresh[59:32]}, post_delay(lead, target), post_delay(lead, target) + lead - target, 4);
+                axi_write_result(result);
+                edge_offset = int'(longint'(result.handshake) - core_reset_edge);
+                if (edge_offset != target) fail($sformatf("window write taken %0d edges after the reset began, meant %0d", edge_offset, target));
+                if (result.completed - result.handshake > 8) fail($sformatf("window write answered %0d cycles after it was taken", result.completed - result.handshake));
+                wait_core_out_of_reset();
+                window_read(bank, 230, word);
+                if (result.response == RESP_OKAY && word !== fresh) begin
+                    fail($sformatf("window write taken %0d edges after the core reset began: OKAY, word %h, expected the new %h", edge_offset, word, fresh));
+                end else if (result.response == RESP_SLVERR && word !== known[bank]) begin
+                    fail($sformatf("window write taken %0d edges after the core reset began: SLVERR, word %h, expected the old %h", edge_offset, word, known[bank]));
+                end else if (result.response != RESP_OKAY && result.response != RESP_SLVERR) begin
+                    fail($sformatf("window write taken %0d edges after the core reset began: response %0d", edge_offset, result.response));
+                end
+                if (result.response == RESP_OKAY) written++;
+                else refused++;
+                known[bank] = word;
+                window_read(1 - bank, 230, word);
+                if (word !== known[1 - bank]) fail($sformatf("the other bank's word changed to %h", word));
+            end
+            if (written == 0 || refused == 0) fail($sformatf("%0d writes done and %0d refused: the sweep missed the reset", written, refused));
+            $display("window write across a core reset of 4 cycles: edges -10 to 8, %0d written with OKAY, %0d refused with SLVERR", written, refused);
+        endtask
+
         // partial sums above 2^24 - 1
 
         static task automatic checked_stripe(string name);
@@ -2677,6 +3093,8 @@ module fcc_tb;
             "framing": watchdog_limit = 60000;
             "tall": watchdog_limit = 400000;
             "overflow": watchdog_limit = 400000;
+            "stripe_gap": watchdog_limit = 60000;
+            "start_in_reset", "withdrawn_write", "window_in_reset": watchdog_limit = 40000;
             default: begin
                 $display("BENCH FAIL: unknown test %s", test_name);
                 $finish;
@@ -2700,6 +3118,10 @@ module fcc_tb;
             "framing": stimulus::test_framing();
             "tall": stimulus::test_tall();
             "overflow": stimulus::test_overflow();
+            "stripe_gap": stimulus::test_stripe_gap();
+            "start_in_reset": stimulus::test_start_in_reset();
+            "withdrawn_write": stimulus::test_withdrawn_write();
+            "window_in_reset": stimulus::test_window_in_reset();
             default: ;
         endcase
         stimulus::wait_cycles(20);
