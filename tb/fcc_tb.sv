@@ -369,14 +369,14 @@ module fcc_tb;
     int limit_previous = 0;
     int limit_floor = 0;
     bit limit_closed = 1'b0;
-    bit limit_start_closed = 1'b0;
     longint limit_closed_edge = 0;
-    bit limit_closed_known = 1'b0;
-    logic [1:0] limit_closed_faults = 2'b0;
-    int limit_closed_value = 0;
+    bit limit_closed_reported = 1'b0;
+    bit limit_held = 1'b0;
 
     int start_handshakes = 0;
     longint core_reset_edge = -1;
+    int core_reset_read_first = -100;
+    int core_reset_read_last = -100;
 
     function automatic logic [33:0] density_beat(int index);
         logic [31:0] data;
@@ -407,7 +407,24 @@ module fcc_tb;
 
         // limit against the density taken so far and against the highest floor of the stripe
         if (shot_in_row_floor > limit_floor) limit_floor = shot_in_row_floor;
-        if (limit_epoch_active && shot_in_row_limit_valid === 1'b1) begin
+
+        // floor 127 sampled at edge k: the valid is low from just after edge k+1 until the next start,
+        // and the limit still follows the rows written. A core reset leaves the limit undefined.
+        if (core_quiet) limit_closed = 1'b0;
+        if (limit_epoch_active && !limit_closed && shot_in_row_floor == 7'd127 && !core_quiet) begin
+            limit_closed = 1'b1;
+            limit_closed_edge = cycle;
+            limit_closed_reported = 1'b0;
+        end
+        limit_held = limit_epoch_active && limit_closed && cycle >= limit_closed_edge + 2 && !core_quiet;
+        if (limit_held && shot_in_row_limit_valid !== 1'b0 && !limit_closed_reported) begin
+            fail($sformatf("shot_in_row_limit_valid high %0d cycles after the floor of 127 at edge %0d (floor now %0d)",
+                           cycle - limit_closed_edge, limit_closed_edge, shot_in_row_floor));
+            limit_closed_reported = 1'b1;
+        end
+
+        // a held limit of 0 may be the one that the start left, before rows 0 and 1 exist
+        if (limit_epoch_active && (shot_in_row_limit_valid === 1'b1 || (limit_held && shot_in_row_limit != 7'd0))) begin
             if (shot_in_row_limit > limit_height - 1) begin
                 fail($sformatf("shot_in_row_limit %0d beyond the stripe height %0d", shot_in_row_limit, limit_height));
             end
@@ -419,32 +436,14 @@ module fcc_tb;
             if (density_taken < need_beats) begin
                 fail($sformatf("shot_in_row_limit %0d before density beat %0d was taken (%0d taken)", shot_in_row_limit, need_beats - 1, density_taken));
             end
-            if (limit_previous_valid && shot_in_row_limit < limit_previous) begin
+            if (!limit_held && limit_previous_valid && shot_in_row_limit < limit_previous) begin
                 fail($sformatf("shot_in_row_limit fell from %0d to %0d", limit_previous, shot_in_row_limit));
             end
         end
 
-        // floor 127 sampled at edge k: the valid is low from just after edge k+1 until the next start,
-        // and the limit keeps its value meanwhile. A core reset leaves the limit undefined.
-        if (core_quiet) limit_closed = 1'b0;
-        if (limit_epoch_active && !limit_closed && shot_in_row_floor == 7'd127 && !core_quiet) begin
-            limit_closed = 1'b1;
-            limit_closed_edge = cycle;
-            limit_closed_known = 1'b0;
-            limit_closed_faults = 0;
-        end
-        if (limit_epoch_active && limit_closed && cycle >= limit_closed_edge + 2 && !core_quiet) begin
-            if (shot_in_row_limit_valid !== 1'b0 && !limit_closed_faults[0]) begin
-                fail($sformatf("shot_in_row_limit_valid high %0d cycles after the floor of 127 at edge %0d (floor now %0d)",
-                               cycle - limit_closed_edge, limit_closed_edge, shot_in_row_floor));
-                limit_closed_faults[0] = 1'b1;
-            end
-            if (!limit_closed_known) begin
-                limit_closed_value = shot_in_row_limit;
-                limit_closed_known = 1'b1;
-            end else if (shot_in_row_limit != 7'(limit_closed_value) && !limit_closed_faults[1]) begin
-                fail($sformatf("shot_in_row_limit changed from %0d to %0d while its valid is held low", limit_closed_value, shot_in_row_limit));
-                limit_closed_faults[1] = 1'b1;
+        if (limit_held) begin
+            if (limit_previous_valid && shot_in_row_limit < limit_previous) begin
+                fail($sformatf("shot_in_row_limit fell from %0d to %0d while its valid is held low", limit_previous, shot_in_row_limit));
             end
         end else if (limit_epoch_active && limit_previous_valid && shot_in_row_limit_valid !== 1'b1 && !core_quiet) begin
             fail("shot_in_row_limit_valid fell within a stripe");
@@ -452,7 +451,7 @@ module fcc_tb;
         if (monitors_armed && limit_must_be_low && shot_in_row_limit_valid !== 1'b0) begin
             fail("shot_in_row_limit_valid high with no stripe started since a core reset");
         end
-        limit_previous_valid = limit_epoch_active && (shot_in_row_limit_valid === 1'b1);
+        limit_previous_valid = limit_epoch_active && (shot_in_row_limit_valid === 1'b1 || limit_held);
         limit_previous = shot_in_row_limit;
 
         if (density_flush_done != density_flush_count) begin
@@ -1393,27 +1392,23 @@ module fcc_tb;
             limit_previous_valid = 1'b0;
             limit_floor = shot_in_row_floor;
             limit_closed = 1'b0;
-            limit_start_closed = shot_in_row_floor == 7'd127;
             limit_epoch_active = 1'b1;
             read_status(status);
             if (!status[STATUS_BUSY]) fail("BUSY low after a start");
             if (status[STATUS_START_ERROR] != expect_start_error) fail($sformatf("START_ERROR %b after a start", status[STATUS_START_ERROR]));
         endtask
 
-        // A stripe that ends with the floor at 127 holds the limit that it had then, with the valid low.
-        // That is row H-1 once the last row's shots are taken, and 0 for a stripe without shots.
-        static task automatic finish_stripe(bit any_end_limit = 1'b0);
-            int expected;
+        // the valid is held low once the floor of 127 has been sampled
+        static task automatic finish_stripe();
             wait_density_done();
             wait_shots_idle();
             wait_busy_low();
             wait_cycles(4);
-            expected = limit_start_closed ? 0 : limit_height - 1;
             if (limit_closed) begin
                 wait_cycles(2);
-                if (shot_in_row_limit_valid !== 1'b0 || (!any_end_limit && shot_in_row_limit != 7'(expected))) begin
+                if (shot_in_row_limit_valid !== 1'b0 || shot_in_row_limit != 7'(limit_height - 1)) begin
                     fail($sformatf("limit %0d valid %b at the end of a stripe of %0d rows with the floor at 127, expected %0d valid 0",
-                                   shot_in_row_limit, shot_in_row_limit_valid, limit_height, expected));
+                                   shot_in_row_limit, shot_in_row_limit_valid, limit_height, limit_height - 1));
                 end
             end else if (shot_in_row_limit_valid !== 1'b1 || shot_in_row_limit != 7'(limit_height - 1)) begin
                 fail($sformatf("limit %0d valid %b at the end of a stripe of %0d rows", shot_in_row_limit, shot_in_row_limit_valid, limit_height));
@@ -1612,7 +1607,6 @@ module fcc_tb;
             limit_previous_valid = 1'b0;
             limit_floor = shot_in_row_floor;
             limit_closed = 1'b0;
-            limit_start_closed = shot_in_row_floor == 7'd127;
             limit_epoch_active = 1'b1;
             limit_must_be_low = 1'b0;
             density_load(scenario_height, 1'b0);
@@ -1847,7 +1841,7 @@ module fcc_tb;
             end
             shot_program.push_back(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 1, 2, pool_pair(1, 9)));
             shot_program.push_back(floor_entry(127));
-            finish_stripe(1'b1);
+            finish_stripe();
             read_expect(REG_ORDER_COUNT, 32'd1);
             read_expect(REG_STATUS, 32'h100);
         endtask
@@ -2568,7 +2562,7 @@ module fcc_tb;
 
         // A write posted at negedge post_at, with core_rst_n low for length cycles from negedge reset_at
         // (no reset when negative). Both count from a negedge that a control edge follows.
-        static task automatic write_across_core_reset(logic [11:0] address, logic [31:0] data, int post_at, int reset_at, int length);
+        static task automatic write_across_core_reset(logic [11:0] address, logic [31:0] data, int post_at, int reset_at, int length, bit read = 1'b0);
             axi_request_t request;
             int last;
             @(negedge core_clk);
@@ -2579,7 +2573,8 @@ module fcc_tb;
                     request.address = address;
                     request.data = data;
                     request.keep = 1'b0;
-                    write_requests.push_back(request);
+                    if (read) read_requests.push_back(request);
+                    else write_requests.push_back(request);
                 end
                 if (t == reset_at) begin
                     core_rst_n = 1'b0;
@@ -2601,14 +2596,15 @@ module fcc_tb;
         endfunction
 
         // cycles from the post to the edge that takes an aligned write, with no reset
-        static task automatic write_lead(logic [11:0] address, logic [31:0] data, int cycles, output int lead);
+        static task automatic write_lead(logic [11:0] address, logic [31:0] data, int cycles, output int lead, input bit read = 1'b0);
             axi_result_t result;
             longint posted;
             @(negedge core_clk);
             if (!ctrl_clk) @(negedge core_clk);
             posted = cycle + 1;
-            write_across_core_reset(address, data, 0, -1, 0);
-            axi_write_result(result);
+            write_across_core_reset(address, data, 0, -1, 0, read);
+            if (read) axi_read_result(result);
+            else axi_write_result(result);
             if (result.response != RESP_OKAY) fail($sformatf("write of %h to %h: response %0d", data, address, result.response));
             if (result.completed - result.handshake != 64'(cycles)) begin
                 fail($sformatf("write of %h to %h answered %0d cycles after it was taken, expected %0d", data, address, result.completed - result.handshake, cycles));
@@ -2618,7 +2614,31 @@ module fcc_tb;
 
         // START around a core reset
 
-        static task automatic start_across_reset(int length, int lead, int target, ref int refused, ref int started, ref int ended);
+        // edges, counted from the first one with core_rst_n low, at which a read sees STATUS.CORE_RESET
+        static task automatic core_reset_reads(int length, int lead);
+            axi_result_t result;
+            int edge_offset;
+            core_reset_read_first = -100;
+            core_reset_read_last = -100;
+            for (int target = -2; target <= length + 6; target++) begin
+                step = $sformatf("STATUS read %0d edges after a core reset of %0d cycles began", target, length);
+                write_across_core_reset(REG_STATUS, 32'h0, post_delay(lead, target), post_delay(lead, target) + lead - target, length, 1'b1);
+                axi_read_result(result);
+                edge_offset = int'(longint'(result.handshake) - core_reset_edge);
+                if (edge_offset != target) fail($sformatf("read taken %0d edges after the reset began, meant %0d", edge_offset, target));
+                if (result.response != RESP_OKAY || (result.data !== 32'h0 && result.data !== 32'h2)) begin
+                    fail($sformatf("STATUS read %0d edges after a core reset began: response %0d, data %h", edge_offset, result.response, result.data));
+                end
+                if (result.data[STATUS_CORE_RESET]) begin
+                    if (core_reset_read_first < -2) core_reset_read_first = edge_offset;
+                    else if (core_reset_read_last != edge_offset - 1) fail("STATUS.CORE_RESET rose twice in one core reset");
+                    core_reset_read_last = edge_offset;
+                end
+                wait_core_out_of_reset();
+            end
+        endtask
+
+        static task automatic start_across_reset(int length, int lead, int target, int status_first, int status_last, ref int refused, ref int started, ref int ended);
             axi_result_t result;
             logic [31:0] status;
             int edge_offset;
@@ -2639,8 +2659,8 @@ module fcc_tb;
             while (cycle < released + 64) @(negedge core_clk);
             read_status(status);
 
-            if (edge_offset >= 1 && edge_offset <= length) begin
-                // taken while the core was in reset: refused, with no effect
+            // a start whose command reaches the core in its reset, or taken while CORE_RESET reads 1, is refused
+            if ((edge_offset >= 1 && edge_offset <= length) || (edge_offset >= status_first && edge_offset <= status_last)) begin
                 if (result.response != RESP_SLVERR) fail($sformatf("start taken %0d edges into a core reset of %0d cycles: response %0d, expected SLVERR", edge_offset, length, result.response));
                 if (status !== 32'h0) fail($sformatf("STATUS %h after a start refused in a core reset", status));
                 if (density_taken != 0) fail($sformatf("%0d density beats taken after a start refused in a core reset", density_taken));
@@ -2673,6 +2693,9 @@ module fcc_tb;
 
         static task automatic test_start_in_reset();
             int lead;
+            int read_lead;
+            int status_first;
+            int status_last;
             int refused;
             int started;
             int ended;
@@ -2683,6 +2706,7 @@ module fcc_tb;
             program_config();
             set_floor(127);
             write_lead(REG_CONTROL, 32'h0, 2, lead);
+            write_lead(REG_STATUS, 32'h0, 2, read_lead, 1'b1);
             read_expect(REG_STATUS, 32'h0);
             write_timed(REG_CONTROL, 32'h1, RESP_OKAY, 4);
             read_expect(REG_STATUS, 32'h1);
@@ -2694,14 +2718,19 @@ module fcc_tb;
 
             lengths = '{12, 4};
             foreach (lengths[i]) begin
+                core_reset_reads(lengths[i], read_lead);
+                status_first = core_reset_read_first;
+                status_last = core_reset_read_last;
+                if (status_first < -2) fail($sformatf("STATUS.CORE_RESET never read 1 in a core reset of %0d cycles", lengths[i]));
                 refused = 0;
                 started = 0;
                 ended = 0;
-                for (int target = -4; target <= lengths[i] + 3; target++) begin
-                    start_across_reset(lengths[i], lead, target, refused, started, ended);
+                for (int target = -4; target <= lengths[i] + 5; target++) begin
+                    start_across_reset(lengths[i], lead, target, status_first, status_last, refused, started, ended);
                 end
-                $display("start across a core reset of %0d cycles: %0d started and ended by it, %0d refused, %0d started after it",
-                         lengths[i], ended, refused, started);
+                $display("start across a core reset of %0d cycles: CORE_RESET read 1 %0d to %0d edges after it began; %0d started and ended by it, %0d refused, %0d started after it",
+                         lengths[i], status_first, status_last, ended, refused, started);
+                if (started == 0) fail("no start taken after the core reset");
             end
         endtask
 
