@@ -39,7 +39,7 @@ the last column and row, below the origin, and with doses of 0, 32768 and 65535.
 | `sb` | 5 | 0, 1 | random, partial sums up to 0.75 of 2^24 | large, fields saturate | yes | stripes |
 | `jump` | 14 | 3, 4 | Gaussian | small | no | order |
 | `deep` | 22 | 2, 3 | Gaussian | mixed | no | edges |
-| `probe` | 2 | 4, 5 | random, partial sums up to 0.47 of 2^24 | mixed | yes | registers, framing, order, reset sweeps, overflow, stripe gap, start in reset, withdrawn write |
+| `probe` | 2 | 4, 5 | random, partial sums up to 0.47 of 2^24 | mixed | yes | registers, framing, order, reset sweeps, overflow |
 | `tall` | 128 | 1, 2 | Gaussian, density only in the last 16 density rows | mixed, tiles 224 to 255 | no | tall |
 | `ring` | 14 | 1, 2 | Gaussian | mixed | yes | edges, field ring held full by the floor |
 | `over` | 4 | 1, 2 | all 4095, density in steps from 0 to full scale, partial sums over 2^24 - 1 in written-back and emitted adds | within ±16 | yes | overflow |
