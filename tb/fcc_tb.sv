@@ -1480,6 +1480,29 @@ module fcc_tb;
             end
         endtask
 
+        // sources flushed, settings back to their defaults, both domains reset
+        static task automatic between_tests();
+            @(negedge core_clk);
+            source_flush_count++;
+            density_flush_count++;
+            limit_epoch_active = 1'b0;
+            limit_closed = 1'b0;
+            density_fault.delete();
+            density_extra = 1'b0;
+            density_gap_percent = 0;
+            density_stall_check = 1'b0;
+            source_gap_percent = 0;
+            source_pace = 0;
+            sink_mode = 0;
+            axi_gaps = 1'b0;
+            axi_response_delay = 0;
+            field_count_active = 1'b0;
+            step = "reset between tests";
+            initial_reset();
+            write_results.delete();
+            read_results.delete();
+        endtask
+
         static task automatic initial_reset();
             core_rst_n = 1'b0;
             ctrl_rst_n = 1'b0;
@@ -3105,57 +3128,80 @@ module fcc_tb;
 
     endclass
 
+    function automatic longint test_watchdog(string name);
+        case (name)
+            "workload": return 100000;
+            "stripes": return 100000;
+            "edges": return 300000;
+            "order": return 250000;
+            "backpressure": return 150000;
+            "registers": return 100000;
+            "core_reset", "ctrl_reset", "both_resets": return 300000;
+            "framing": return 60000;
+            "tall": return 400000;
+            "overflow": return 400000;
+            "stripe_gap": return 60000;
+            "start_in_reset", "withdrawn_write", "window_in_reset": return 40000;
+            default: return 0;
+        endcase
+    endfunction
+
+    // +test takes one name or several separated by commas, run in turn after a reset of both domains
     initial begin
-        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        string tests;
+        string names [$];
+        int from;
+        if (!$value$plusargs("test=%s", tests)) tests = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         for (int i = 0; i < 8; i++) begin
             random_state[i] = 32'h9E37_79B9 * (32'(seed) * 8 + 32'(i) + 1) | 32'h1;
         end
-        case (test_name)
-            "workload": watchdog_limit = 100000;
-            "stripes": watchdog_limit = 100000;
-            "edges": watchdog_limit = 300000;
-            "order": watchdog_limit = 250000;
-            "backpressure": watchdog_limit = 150000;
-            "registers": watchdog_limit = 100000;
-            "core_reset", "ctrl_reset", "both_resets": watchdog_limit = 300000;
-            "framing": watchdog_limit = 60000;
-            "tall": watchdog_limit = 400000;
-            "overflow": watchdog_limit = 400000;
-            "stripe_gap": watchdog_limit = 60000;
-            "start_in_reset", "withdrawn_write", "window_in_reset": watchdog_limit = 40000;
-            default: begin
-                $display("BENCH FAIL: unknown test %s", test_name);
+        from = 0;
+        for (int i = 0; i <= tests.len(); i++) begin
+            if (i == tests.len() || tests[i] == ",") begin
+                names.push_back(tests.substr(from, i - 1));
+                from = i + 1;
+            end
+        end
+        watchdog_limit = 0;
+        foreach (names[i]) begin
+            if (test_watchdog(names[i]) == 0) begin
+                $display("BENCH FAIL: unknown test %s", names[i]);
                 $finish;
             end
-        endcase
+            watchdog_limit += test_watchdog(names[i]) + 100;
+        end
 
-        stimulus::initial_reset();
-        case (test_name)
-            "workload": stimulus::test_workload();
-            "stripes": stimulus::test_stripes();
-            "edges": begin
-                stimulus::test_edges();
-                stimulus::test_ring_freeze();
-            end
-            "order": stimulus::test_order();
-            "backpressure": stimulus::test_backpressure();
-            "registers": stimulus::test_registers();
-            "core_reset": stimulus::test_core_reset();
-            "ctrl_reset": stimulus::test_ctrl_reset();
-            "both_resets": stimulus::test_both_resets();
-            "framing": stimulus::test_framing();
-            "tall": stimulus::test_tall();
-            "overflow": stimulus::test_overflow();
-            "stripe_gap": stimulus::test_stripe_gap();
-            "start_in_reset": stimulus::test_start_in_reset();
-            "withdrawn_write": stimulus::test_withdrawn_write();
-            "window_in_reset": stimulus::test_window_in_reset();
-            default: ;
-        endcase
+        foreach (names[i]) begin
+            test_name = names[i];
+            if (i == 0) stimulus::initial_reset();
+            else stimulus::between_tests();
+            case (test_name)
+                "workload": stimulus::test_workload();
+                "stripes": stimulus::test_stripes();
+                "edges": begin
+                    stimulus::test_edges();
+                    stimulus::test_ring_freeze();
+                end
+                "order": stimulus::test_order();
+                "backpressure": stimulus::test_backpressure();
+                "registers": stimulus::test_registers();
+                "core_reset": stimulus::test_core_reset();
+                "ctrl_reset": stimulus::test_ctrl_reset();
+                "both_resets": stimulus::test_both_resets();
+                "framing": stimulus::test_framing();
+                "tall": stimulus::test_tall();
+                "overflow": stimulus::test_overflow();
+                "stripe_gap": stimulus::test_stripe_gap();
+                "start_in_reset": stimulus::test_start_in_reset();
+                "withdrawn_write": stimulus::test_withdrawn_write();
+                "window_in_reset": stimulus::test_window_in_reset();
+                default: ;
+            endcase
+        end
         stimulus::wait_cycles(20);
         if (deflection_checks == 0) fail("no deflection word checked");
-        $display("test %s: %0d cycles, %0d shots, %0d beats, %0d errors", test_name, cycle, shots_delivered, density_taken, error_count);
+        $display("test %s: %0d cycles, %0d shots, %0d beats, %0d errors", tests, cycle, shots_delivered, density_taken, error_count);
         if (error_count > 0) $display("BENCH FAIL: %0d errors", error_count);
         else $display("BENCH PASS");
         $finish;
