@@ -59,13 +59,9 @@
       "+test=core_reset +seed=3",
       "+test=ctrl_reset +seed=4",
       "+test=both_resets +seed=5",
-      "+test=framing",
+      "+test=framing,stripe_gap,start_in_reset,withdrawn_write,window_in_reset",
       "+test=tall",
-      "+test=overflow +seed=7",
-      "+test=stripe_gap",
-      "+test=start_in_reset",
-      "+test=withdrawn_write",
-      "+test=window_in_reset"
+      "+test=overflow +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
