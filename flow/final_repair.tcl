@@ -35,6 +35,17 @@ puts "final_repair: [upsize_slow_leaves $leaf_slew] clock leaves over $leaf_slew
 
 # as the route repair stage, with its margins
 puts "final_repair: [add_strong_drivers final_long [weak_long_nets 0.3 0.1 1.8]] weak drivers of long routed nets get a strong driver"
+
+# Nets that the repairs make or change get placement estimates, and the rest
+# keep their extracted parasitics. Without an estimate a new net carries no
+# wire: in the first closing run of release 1.2, repair_design split reset nets
+# that the antenna stage's diodes had taken over the fanout limit, drove about
+# 200 fF of the core reset tree from sg13g2_buf_1 cells that no repair then
+# saw, and the routed setup slack fell from +0.246 to -0.919 ns.
+estimate_parasitics -placement
+dict for {corner scale} $corner_capacitance {
+    read_spef -corner $corner $build/antenna_$corner.spef
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
