@@ -33,6 +33,34 @@ global_route -start_incremental
 set leaf_slew 0.20
 puts "final_repair: [upsize_slow_leaves $leaf_slew] clock leaves over $leaf_slew ns of clock-pin slew at slow take a larger buffer"
 
+# tree buffers above the leaves whose routed nets outgrew them
+# The tree stage sizes its cells on global-route estimates. In the first closing
+# run of release 1.2 the routed net below the drive buffer of the origin_x gate
+# (a buf_2) read 0.63 ns of slew at slow, and its 24 port registers arrived
+# 0.537 ns after the ctrl_clk mean, over sign-off's 0.522 ns.
+set tree_slew 0.40
+set tree_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_tree_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^clkbuf_tree_\w+_\d+$} $name] || [regexp {_leaf_\d+$} $name]} continue
+    set size [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $tree_sizes] - 1} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $tree_slew} {
+        lappend slow_tree_cells [list $inst [lindex $tree_sizes [expr {$size + 1}]] $worst]
+    }
+}
+foreach cell $slow_tree_cells {
+    lassign $cell inst master worst
+    puts [format "final_repair: tree cell %s %s -> %s, %.3f ns at its sinks" [$inst getName] [[$inst getMaster] getName] $master $worst]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
 # as the route repair stage, with its margins
 puts "final_repair: [add_strong_drivers final_long [weak_long_nets 0.3 0.1 1.8]] weak drivers of long routed nets get a strong driver"
 
