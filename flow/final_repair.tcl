@@ -64,17 +64,23 @@ foreach cell $slow_tree_cells {
 # as the route repair stage, with its margins
 puts "final_repair: [add_strong_drivers final_long [weak_long_nets 0.3 0.1 1.8]] weak drivers of long routed nets get a strong driver"
 
-# Nets that the repairs make or change get placement estimates, and the rest
-# keep their extracted parasitics. Without an estimate a new net carries no
-# wire: in the first closing run of release 1.2, repair_design split reset nets
-# that the antenna stage's diodes had taken over the fanout limit, drove about
-# 200 fF of the core reset tree from sg13g2_buf_1 cells that no repair then
-# saw, and the routed setup slack fell from +0.246 to -0.919 ns.
-estimate_parasitics -placement
-dict for {corner scale} $corner_capacitance {
-    read_spef -corner $corner $build/antenna_$corner.spef
-}
 repair_design -slew_margin 20 -cap_margin 20
+
+# Buffers that repair_design adds here take sg13g2_buf_8. It splits nets that
+# the antenna stage's diodes took over the fanout limit, and chooses the size
+# without the routed wire. In the first closing run of release 1.2 it drove
+# about 0.23 pF of the core reset tree from sg13g2_buf_1 cells, which no later
+# repair saw, and the routed setup slack fell from +0.246 to -0.919 ns. Placement
+# estimates for the new nets, tried next, left the same cells and -0.922 ns.
+set design_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $instances_before [$inst getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr design_buffers
+    }
+}
+puts "final_repair: $design_buffers buffers of repair_design take sg13g2_buf_8"
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
