@@ -4,18 +4,18 @@ fcc,bench_density_cycles_per_node,8
 fcc,bench_shot_latency_cycles,9
 fcc,bench_shots_per_kcycle,937
 fcc,bench_wrapped_shots,722
-fcc,cell_area_um2,722683
+fcc,cell_area_um2,726990
 fcc,core_area_um2,2.67498e+06
 fcc,die_area_um2,2.74623e+06
 fcc,excepted_endpoints,0
 fcc,exceptions,4
-fcc,hold_slack_ns,0.034895
+fcc,hold_slack_ns,0.047118
 fcc,period_ns,8.7
-fcc,power_mw,42.757
-fcc,setup_slack_ns,0.263497
-fcc,synth_cells,37669
-fcc,timed_endpoints,23166
-fcc,wire_length_um,3.05711e+06
+fcc,power_mw,44.0582
+fcc,setup_slack_ns,0.293984
+fcc,synth_cells,37677
+fcc,timed_endpoints,23206
+fcc,wire_length_um,3.23152e+06
 fcc_eco,bench_deflection_latency_cycles,2
 fcc_eco,bench_density_cycles_per_node,8
 fcc_eco,bench_saturated_shots,722
