@@ -380,3 +380,93 @@ allow. Its findings follow, numbered on from the rows above.
        run of 349b933 before it had failed on port skew, since its tree
        stage chose cells in handle order (runs/closing_run_1_1_clean.rst);
        the tree stage visits cells by name since cfc9d21
+
+Defects found after the freeze of release 1.1
+---------------------------------------------
+
+Directed tests at the ports found four defects in the frozen RTL, present in
+both revisions, and one check missing from the ECO revision's sign-off. The
+RTL was changed after freeze for them (runs/rtl_repairs_1_2.rst). The first
+closing run of the repaired RTL then found two faults in the flow's final
+repair stage (runs/closing_run_1_2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 29
+     - Between two stripes the source presents the next stripe's first floor
+       before the start, and a shot offered then is taken in order against
+       the previous stripe's limit and corrected from its overwritten rows.
+     - high
+     - A sampled floor of 127 closes the row limit until the next stripe
+       start, and the source keeps the floor at 126 or below while shots
+       remain. A shot taken at a floor of 127, or at the edge that lowers the
+       floor, is not in order.
+     - ``+test=stripe_gap`` (in the ``+test=framing,...`` run)
+     - bench passes on both revisions (4ec93a1); the test fails on
+       the RTL of 4bb0ebf (runs/rtl_repairs_1_2.rst)
+   * - 30
+     - A START written during a core reset, or in the first cycle after it,
+       is answered OKAY and has no effect.
+     - high
+     - A START waits for the core's answer: SLVERR with no effect while
+       ``STATUS.CORE_RESET`` reads 1 or when the reset swallowed it, OKAY
+       once the stripe has started or ``START_ERROR`` is set.
+     - ``+test=start_in_reset``
+     - bench passes on both revisions (4ec93a1); the test fails on
+       the RTL of 4bb0ebf (runs/rtl_repairs_1_2.rst)
+   * - 31
+     - A write that the master withdrew at a control reset, with the slave's
+       ready high, still takes effect.
+     - medium
+     - Writes and reads act only at the AXI handshake.
+     - ``+test=withdrawn_write``
+     - bench passes on both revisions (4ec93a1); the test fails on
+       the RTL of 4bb0ebf (runs/rtl_repairs_1_2.rst)
+   * - 32
+     - A ``WIN_WDATA_HI`` write cut by a core reset is answered OKAY while
+       the bank keeps the old word.
+     - medium
+     - The combiner finishes and reports a bank access even in a core
+       reset, and the response is OKAY exactly when the bank was written.
+     - ``+test=window_in_reset``
+     - bench passes on both revisions (4ec93a1); the test fails on
+       the RTL of 4bb0ebf (runs/rtl_repairs_1_2.rst)
+   * - 33
+     - The four-state check and the asynchronous-pin check are not run on
+       the ECO revision's RTL and netlist.
+     - medium
+     - ``make eco-signoff`` runs ``xcheck`` on the patched RTL and
+       ``check-async-pins`` on the ECO netlist, each a step of its summary.
+     - ``make signoff`` (ECO summary)
+     - both steps pass on the ECO revision of the closing run of release
+       1.2 (runs/closing_run_1_2.rst)
+   * - 34
+     - ``repair_design`` in the final repair stage splits nets that the
+       antenna stage's diodes take over the fanout limit, with
+       ``sg13g2_buf_1`` cells sized without their routed wire; on the core
+       reset tree they drove 0.23 to 0.25 pF, and setup fell from +0.246 to
+       -0.919 ns once routed.
+     - high
+     - Buffers that ``repair_design`` adds in that stage take
+       ``sg13g2_buf_8``.
+     - closing run of release 1.2
+     - met: setup +0.294 ns at sign-off (runs/closing_run_1_2.rst)
+   * - 35
+     - The tree stage sizes its buffers on global-route estimates. A routed
+       net below the origin_x gate's drive buffer read 0.63 ns of slew at
+       slow, and its port registers arrived 0.537 ns after the ctrl_clk
+       mean, over sign-off's 0.522 ns.
+     - high
+     - The final repair stage gives tree buffers above the leaves whose
+       sinks read over 0.40 ns of slew at slow the next larger size.
+     - closing run of release 1.2
+     - met: port registers within 0.304 ns of the ctrl_clk mean at slow
+       (sign-off, runs/closing_run_1_2.rst)

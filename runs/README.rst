@@ -432,3 +432,39 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - -
      - 0 router, DRC and LVS pass
      - SIGNOFF PASS fcc_eco, 31 checks, also with --release; 273 added, 2 resized (frozen), 290 changed (eco-count); 43.32 mW; own clock-skew fails (0.458 / 0.403 ns); make signoff exits 2 after 3 h 49 min, failing only on clock-skew
+   * - `RTL repairs after the freeze of release 1.1 <rtl_repairs_1_2.rst>`_: four directed tests on the RTL of 4bb0ebf and of 4ec93a1
+     - 4ec93a1
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - each new test fails on the old RTL and passes on the repaired one; make test and make eco-test pass (coverage 100%, mutants 29 of 30, control 20 of 20); 37,677 cells at synthesis
+   * - `first closing run of release 1.2 <closing_run_1_2.rst>`_, make signoff of a clean clone (base)
+     - 4ec93a1
+     - GDS, views, sign-off (stopped in DRC)
+     - -0.919
+     - -5.325
+     - +0.039
+     - 0
+     - 0 router
+     - sign-off fails slack (final repair's sg13g2_buf_1 fanout buffers on the core reset tree) and port skew (ctrl_clk 0.537 ns against 0.522 ns, origin_x gate branch); stopped
+   * - `final repair with placement estimates <closing_run_1_2.rst>`_, final repair and finish again in the first run's folder
+     - 374fbeb
+     - GDS
+     - -0.922
+     - -5.535
+     - +0.039
+     - 0
+     - 0 router
+     - the same sg13g2_buf_1 cells; fix withdrawn
+   * - `final repair with sg13g2_buf_8 for its new buffers <closing_run_1_2.rst>`_, final repair and finish again in the first run's folder
+     - 3960d18
+     - GDS, views, sign-off (base only)
+     - +0.294
+     - 0
+     - +0.047
+     - 0
+     - 0 router, DRC and LVS pass
+     - every sign-off check passes except record (runs/signoff.csv held release 1.1's power and wire length); port registers within 0.304 ns; the layout equals the closing run's (final.v and final.def byte-equal)

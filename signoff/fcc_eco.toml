@@ -9,8 +9,8 @@ patience = 4
 start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopVia1", "TopMetal1"]
-except = ["u_column_accumulator/bank*overflow_register*", "u_column_accumulator/bank*read_mark*", "u_column_accumulator/bank*coarse_mark*", "u_column_accumulator/emitted*", "u_register_file/command_clear[3]*", "u_register_file._4886_", "u_register_file._4887_"]
-reason = "in each of the four accumulator loops the overflow flag flop, the read register's limit mark and the coarse sum's limit mark, the accumulator's emit delayed by a cycle, and the clear bit of the command word, are the ECO's fourteen new flops, and each joins an existing leaf of the frozen clock tree; u_register_file._4886_ (o21ai) and ._4887_ (a21oi) are the base's next-state gates of command_toggle, which the ECO rebuilds because a write of STATUS bit 11 now issues a command too, and which are left without loads and removed"
+except = ["u_column_accumulator/bank*overflow_register*", "u_column_accumulator/bank*read_mark*", "u_column_accumulator/bank*coarse_mark*", "u_column_accumulator/emitted*", "u_register_file/command_clear[3]*", "u_register_file._4928_", "u_register_file._4929_"]
+reason = "in each of the four accumulator loops the overflow flag flop, the read register's limit mark and the coarse sum's limit mark, the accumulator's emit delayed by a cycle, and the clear bit of the command word, are the ECO's fourteen new flops, and each joins an existing leaf of the frozen clock tree; u_register_file._4928_ (xnor2) and ._4929_ (nor2) are the base's next-state gates of command_toggle, which the ECO rebuilds because a write of STATUS bit 11 now issues a command too, and which are left without loads and removed"
 
 [vars]
 base = "build/fcc"
