@@ -109,11 +109,11 @@ are kept in the runs records.
        bounds core-to-control register skew. The integration notes ask for
        aligned pins.
      - Clock tree run with the skew script at slow, typical and fast
-     - fails: on the routed base of release 1.1 (closing run of 68a0c84,
-       runs/closing_run_1_1_release.rst) the means differ by 0.029 ns at
-       slow (0.016 ns typical, 0.043 ns fast), but single crossing pairs
-       reach +0.301 / -0.364 ns at slow against 0.10 ns; listed in
-       signoff/pending
+     - fails: on the routed base of release 1.2 (closing run of 3960d18,
+       runs/closing_run_1_2.rst) the means differ by 0.054 ns at slow
+       (0.099 ns typical, 0.122 ns fast), and single crossing pairs reach
+       +0.397 / -0.314 ns at slow against 0.10 ns (release 1.1: 0.029 ns,
+       +0.301 / -0.364 ns); listed in signoff/pending
    * - 10
      - A block signed off at 3% static drop per rail, plus the chip's own
        drop, leaves the cells beyond 3%.

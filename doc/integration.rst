@@ -15,12 +15,11 @@ Views
 ``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
-The views of both revisions of release 1.1 come from the closing run of
-release 1.1 (``make signoff`` of 68a0c84, README), on the rebuilt clock
-trees: the base layout and the ECO layout made on it by the ECO script of
-68a0c84. Release 1.0's views
-(fifth closing run) are rebuilt by ``make signoff`` on a checkout of its
-commit; views of the two releases must not be mixed. The project's own
+The views of both revisions of release 1.2 come from its closing run
+(``make signoff`` of 3960d18, then 6118909, README): the base layout of the
+repaired RTL and the ECO layout made on it by the ECO script. The views of
+releases 1.1 and 1.0 are rebuilt by ``make signoff`` on a checkout of their
+commits; views of different releases must not be mixed. The project's own
 clock-skew check fails on every layout named here (Clocks, below).
 
 .. list-table::
@@ -140,10 +139,10 @@ models contain no path between the two clocks, so chip timing cannot check
 the bound through them, and the chip's clock tree must keep it.
 
 The bound applies at the pins. The block's two trees are built towards one
-insertion delay, and on the base layout of release 1.1 their mean arrivals
-differ by 0.029 ns at slow (0.016 ns at typical, 0.043 ns at fast), but
-single registers of the two clocks differ in arrival by up to 0.364 ns at the
-slow corner (0.43 ns in release 1.0), against the project's own bound of
+insertion delay, and on the base layout of release 1.2 their mean arrivals
+differ by 0.054 ns at slow (0.099 ns at typical, 0.122 ns at fast), but
+single registers of the two clocks differ in arrival by up to 0.397 ns at the
+slow corner (0.364 ns in release 1.1), against the project's own bound of
 0.10 ns, which stays open (README). The crossings are timed inside the
 block with the real trees, so this difference is in their signed-off timing,
 not in the chip's budget. The models give each

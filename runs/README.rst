@@ -468,3 +468,30 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - 0 router, DRC and LVS pass
      - every sign-off check passes except record (runs/signoff.csv held release 1.1's power and wire length); port registers within 0.304 ns; the layout equals the closing run's (final.v and final.def byte-equal)
+   * - `closing run of release 1.2 <closing_run_1_2.rst>`_, make signoff of a clean clone (base)
+     - 3960d18
+     - GDS, views, sign-off
+     - +0.294
+     - 0
+     - +0.047
+     - 0
+     - 0 router, DRC and LVS pass
+     - every sign-off check passes but record (runs/signoff.csv held release 1.1's figures); 44.06 mW; own clock-skew fails (0.401 / 0.445 ns, +0.397 / -0.314 ns); 1 h 49 min, exit 2
+   * - `closing run of release 1.2 <closing_run_1_2.rst>`_ (ECO)
+     - 3960d18
+     - ECO routed, sign-off
+     - +0.212
+     - 0
+     - +0.047
+     - -
+     - 0 router, DRC and LVS pass
+     - fails record and frozen (exceptions named by release 1.1's synthesis names, renamed in 29ce524); 269 added (frozen goal), 281 changed (eco-count); 44.16 mW
+   * - `final make signoff of release 1.2 <closing_run_1_2.rst>`_, in the closing run's folder
+     - 6118909
+     - sign-off, own checks (flow and ECO layout reused)
+     - +0.294 / +0.212
+     - 0
+     - +0.047
+     - 0
+     - DRC and LVS pass
+     - SIGNOFF PASS fcc (30 checks) and SIGNOFF PASS fcc_eco (31 checks); fails only the listed clock-skew steps; 31 min, exit 2
