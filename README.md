@@ -56,7 +56,7 @@ signed off with `make signoff` (runs/closing_run_1_2.rst):
 `make signoff` from a clean checkout of 6118909 rebuilds both revisions of
 release 1.2, because the commits after 3960d18 change no input of a flow
 stage or of the ECO layout; that single run was not made. Commits after
-6118909 change documents only.
+6118909 change documents, pictures and the wording of the pending row only.
 
 How release 1.2 came to its layout:
 
