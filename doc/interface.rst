@@ -308,13 +308,14 @@ first, so a read of the register just written returns the new value.
 write whole words.
 
 A response is valid from just after the edge that takes its request, with
-two exceptions. The response to a ``CONTROL.START`` write that is not
-refused is valid from just after the next ``ctrl_clk`` edge, and a window
-access that is not refused answers within three ``ctrl_clk`` cycles of the
-edge that takes it. A start or window access cut short by a core reset also
-answers within three ``ctrl_clk`` cycles. ``axi_rdata`` and ``axi_rresp``
-hold the last read response until the next read is taken, and are zero from
-a control reset until the first read after it.
+two exceptions. The response to a ``CONTROL.START`` write that is neither
+refused nor cut short by a core reset is valid from just after the next
+``ctrl_clk`` edge, and a window access that is not refused answers within
+three ``ctrl_clk`` cycles of the edge that takes it. A start or window access
+cut short by a core reset also answers within three ``ctrl_clk`` cycles.
+``axi_rdata`` and ``axi_rresp`` hold the last read response until the next
+read is taken, and are zero from a control reset until the first read after
+it.
 
 An address that is not in the table below, or that is not a multiple of four,
 gives SLVERR: a read returns zero and a write has no effect. Reserved bits
