@@ -48,7 +48,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
     $(SIGNOFF_DIR)/full/report.json
 SIGNOFF_STEPS := flow signoff scan-shift clock-skew xcheck check-async-pins check-floorplan utilization \
-    check-supply-sources check-pin-order eco-revision
+    check-supply-sources check-pin-order antenna-gds eco-revision
 
 # $(1): step, $(2): command
 define signoff_step
@@ -61,6 +61,7 @@ signoff:
 	mkdir -p $(SIGNOFF_DIR)/steps
 	$(call signoff_step,flow,$(MAKE) finish gds views)
 	( $(call signoff_step,eco-revision,$(MAKE) eco-signoff ECO_BASE=build/fcc) ) > /dev/null & \
+	( $(call signoff_step,antenna-gds,$(MAKE) antenna-gds) ) > /dev/null & \
 	$(call signoff_step,signoff,$(SIGNOFF) run $(CONFIG) -j 4 --out $(SIGNOFF_DIR)/full && $(SIGNOFF_PASSED)); \
 	$(call signoff_step,scan-shift,$(MAKE) scan-shift SCAN_SHIFT_DB=build/fcc/final.odb); \
 	$(call signoff_step,clock-skew,$(MAKE) clock-skew CLOCK_SKEW_DB=build/fcc/final.odb); \
@@ -112,6 +113,7 @@ check-scripts:
 	! $(PYTHON) scripts/check_async_pins.py tests/cases/async_pins/cleared.v
 	$(MAKE) xcheck
 	! vvp -n build/xcheck/fcc.vvp +bad_input | grep -q "^XCHECK PASS"
+	$(MAKE) antenna-gds-bad
 
 # layout picture for the README, generated from a database
 LAYOUT_DB ?= build/fcc/place.odb
@@ -267,6 +269,7 @@ eco-signoff:
 	    CLOCK_SKEW_DIR=$(ECO_DIR)/checks/clock_skew)
 	$(call eco_signoff_step,views,$(MAKE) views VIEWS_LAYOUT=$(ECO_DIR))
 	$(call eco_signoff_step,check-pin-order,$(MAKE) check-pin-order VIEWS_LAYOUT=$(ECO_DIR))
+	$(call eco_signoff_step,antenna-gds,$(MAKE) antenna-gds ANTENNA_GDS_LAYOUT=$(ECO_DIR))
 	grep -h "^SIGNOFF " $(ECO_SIGNOFF_DIR)/steps/signoff.log | tail -n 1 >> $(ECO_SIGNOFF_DIR)/summary.txt
 	cat $(ECO_SIGNOFF_DIR)/summary.txt
 	! grep -q " FAIL$$" $(ECO_SIGNOFF_DIR)/summary.txt

@@ -174,3 +174,46 @@ clock-power:
 	set -o pipefail; POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(CHECK_DIR) FCC_THREADS=$(CHECK_THREADS) timeout 900 \
 	    openroad -no_init -exit scripts/clock_power.tcl 2>&1 | tee $(CHECK_DIR)/clock_power.log
 	grep -q "^clock_power: .* hold cells" $(CHECK_DIR)/clock_power.log
+
+# antennas on the GDS
+# The kit's antenna deck, changed so that a driver or diode protects a gate only
+# on the layers whose metal joins them, read on the stream with the metal and
+# gates inside the SRAMs. The changed deck is written into the check's folder at
+# run time, and each change must have applied.
+ANTENNA_GDS_LAYOUT ?= build/fcc
+ANTENNA_GDS_DIR ?= $(ANTENNA_GDS_LAYOUT)/checks/antenna_gds
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+
+.PHONY: antenna-gds antenna-gds-bad
+
+# $(1): folder, $(2): GDS, $(3): DEF
+define antenna_gds_run
+( set -o pipefail; rm -rf $(1) && mkdir -p $(1) && \
+	    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	        -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(1)/strict.drc && \
+	    grep -q "put('has_diode', 0)" $(1)/strict.drc && \
+	    grep -q '{ "d" => diode, var => eval' $(1)/strict.drc && \
+	    grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $(1)/strict.drc && \
+	    grep -q "^script_dir = '$(ANTENNA_DECKS)'" $(1)/strict.drc && \
+	    timeout 7200 klayout -b -r $(1)/strict.drc -rd input=$(abspath $(2)) -rd topcell=fcc \
+	        -rd report=$(abspath $(1))/antenna.lyrdb -rd threads=$(CHECK_THREADS) > $(1)/deck.log 2>&1 && \
+	    python3 scripts/antenna_gds/check_antenna_gds.py $(1)/antenna.lyrdb $(3) $(ANTENNA_GDS_LEFS) | tee $(1)/check.log )
+endef
+
+antenna-gds:
+	$(call antenna_gds_run,$(ANTENNA_GDS_DIR),$(ANTENNA_GDS_LAYOUT)/final.gds,$(ANTENNA_GDS_LAYOUT)/final.def)
+
+# Of three inverters with 120 um2 of Metal2 on their inputs, the one without a
+# diode and the one whose diode only Metal3 joins must fail, and the one whose
+# diode joins on Metal1 must pass.
+antenna-gds-bad:
+	rm -rf $(CHECK_DIR)/antenna_gds_bad_layout
+	mkdir -p $(CHECK_DIR)/antenna_gds_bad_layout
+	klayout -b -r scripts/antenna_gds/bad_layout.py -rd stdcells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	    -rd out=$(CHECK_DIR)/antenna_gds_bad_layout/bad.gds -rd def_out=$(CHECK_DIR)/antenna_gds_bad_layout/bad.def
+	! $(call antenna_gds_run,$(CHECK_DIR)/antenna_gds_bad,$(CHECK_DIR)/antenna_gds_bad_layout/bad.gds,$(CHECK_DIR)/antenna_gds_bad_layout/bad.def)
+	grep -q "^antenna_gds: bare_inverter (sg13g2_inv_1): .* Ant.b_Metal2, 499.0 against 200" $(CHECK_DIR)/antenna_gds_bad/check.log
+	grep -q "^antenna_gds: late_inverter (sg13g2_inv_1): .* Ant.b_Metal2, 499.0 against 200" $(CHECK_DIR)/antenna_gds_bad/check.log
+	! grep -q "joined" $(CHECK_DIR)/antenna_gds_bad/check.log
+	grep -q "^ANTENNA_GDS FAIL: .* on 2 instances" $(CHECK_DIR)/antenna_gds_bad/check.log
