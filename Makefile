@@ -171,7 +171,7 @@ eco-test: eco-sources
 # ECO_BASE is a routed build folder with final.odb, synth.v and final_*.spef.
 ECO_DIR ?= build/eco/fcc
 ECO_BASE ?= build/fcc
-ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/routed.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/routed.tcl flow/macro_diodes.tcl
 ECO_COUNT_DIR ?= $(ECO_DIR)/checks
 ECO_STAMP := $(ECO_DIR)/stamps/eco
 

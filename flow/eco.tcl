@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 set base_dir $::env(FCC_ECO_BASE)
 read_db $base_dir/final.odb
@@ -1028,8 +1029,17 @@ foreach inst [by_name [$block getInsts]] {
     }
 }
 note "routed hold repair added [llength $routed_hold_cells] cells"
+# diodes at the SRAM pins of the ECO's gates and hold cells
+set diode_reach 30.0
+set macro_diodes [add_macro_diodes eco_macro $diode_reach]
+foreach pair $macro_diodes {
+    set inst [lindex $pair 0]
+    set is_new($inst) 1
+    lappend new_insts $inst
+}
 detailed_placement
 check_placement -verbose
+note [report_macro_diodes $macro_diodes $build/reports/eco_macro_diodes.rpt]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # The route repair once more, on the antenna stage's database. In the first
 # closing run of the rebuilt tree, the antenna stage's diode round left one SRAM
@@ -85,8 +86,13 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verb
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
 puts "final_repair: [add_strong_drivers final_strong [limit_violations]] nets over a limit get a strong driver"
+# diodes at the SRAM pins
+# They are added after the last repair that can put a gate on an SRAM net.
+set diode_reach 30.0
+set macro_diodes [add_macro_diodes macro $diode_reach]
 detailed_placement
 check_placement -verbose
+puts "final_repair: [report_macro_diodes $macro_diodes $build/reports/final_repair_macro_diodes.rpt]"
 
 lassign [unroute_touched $instances_before $nets_before] changed rerouted
 puts "final_repair: $changed instances changed, $rerouted nets to route again"
