@@ -154,8 +154,10 @@ rerouted; every recorded figure within its bound of runs/signoff.csv.
 
     ECO_COUNT PASS: 287 cells changed (283 added, 2 removed, 2 moved) against /var/cache/fcc-rel2/fcc/final.odb, limit 300
 
-Its two moved cells are the resized hold cells (it counts a changed master
-as moved). clock-skew fails as on the ECO before this change (spread 0.459
+The 10 cells between the two added counts are the ECO's antenna diodes,
+which the frozen table leaves out. The two resized hold cells are
+"resized" in the frozen table and "moved" in ``eco-count``, which counts a
+changed master as a move. clock-skew fails as on the ECO before this change (spread 0.459
 ns core, 0.476 ns control at slow; crossing +0.217 / -0.339 ns), which
 signoff/pending lists.
 

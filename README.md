@@ -150,7 +150,7 @@ layout of the closing run, by the run's own ECO step.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Cells added or moved | at most 300 under both counts | 269 added and moved (sign-off's frozen goal, which leaves out antenna diodes); 279 added, 2 removed, 0 moved (`eco-count`: 281) | closing run of release 1.2, 3960d18 |
+| Cells added or moved | at most 300 under both counts | 269 added and moved (sign-off's frozen goal, which leaves out antenna diodes); 279 added, 2 removed, 0 moved (`eco-count`: 281); the 10 cells between the added counts are the ECO's antenna diodes | closing run of release 1.2, 3960d18 |
 | Frozen clock tree, macros, placement | held | held: 14 new flops on existing leaves of their own clocks, and the 2 gates of command_toggle that the ECO rebuilds removed, as excepted (29ce524 names them) | closing run of release 1.2, 29ce524 |
 | Core clock, slow corner | 8.70 ns | worst slack +0.212 ns (sign-off, func); typical +1.840, fast +2.584 | closing run of release 1.2, 3960d18 |
 | Hold, every corner, both modes | met | +0.047 ns at fast | closing run of release 1.2, 3960d18 |
