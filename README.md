@@ -258,6 +258,7 @@ The project needs these installed tools, and copies none of their files:
 - OpenROAD-flow-scripts (synthesis only) with Yosys, and OpenROAD for the
   project's own stages from floorplan onwards.
 - Verilator and Icarus Verilog, Python 3 (standard library only).
+- KLayout, for the stream and for the `antenna-gds` check.
 - The IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
@@ -279,6 +280,7 @@ make signoff     # both revisions: flow and views, then the sign-off command and
 make clock-skew-global-route  # the clock-skew check on build/fcc/global_route.odb with global-route parasitics
 make clock-power # power by group at typical (default activity), tree cells, gates and hold cells
 make tree-picture  # doc/images/fcc_clock_tree.png from build/fcc/final.odb and its slow SPEF
+make antenna-gds # the antenna check on build/fcc/final.gds (ANTENNA_GDS_LAYOUT=build/eco/fcc for the ECO)
 ```
 
 The project's own checks, each shown failing on a bad input by its `-bad`
@@ -287,8 +289,12 @@ control output unknown after reset in a four-state simulation),
 `clock-skew` (register skew across the two clocks and at the port registers,
 per corner), `utilization`, `check-floorplan` (macros, pins, rows under
 macros, unit regions), `check-async-pins`, `check-supply-sources` (the IR
-feed points of signoff/fcc_supply.toml against the layout's straps) and
-`check-pin-order` (the LEF against the pin order file), and for the ECO
+feed points of signoff/fcc_supply.toml against the layout's straps),
+`check-pin-order` (the LEF against the pin order file), `antenna-gds` (the
+kit's antenna deck on the GDS, with the metal and gates inside the SRAMs,
+changed so that a driver or diode protects a gate only from the metal that
+joins them; `make signoff` and `make eco-signoff` run it, and it can take
+over half an hour), and for the ECO
 revision `eco-count` (cells added, removed and moved against the base
 layout, at most 300; `eco-count-bad` moves 301 base cells and must fail).
 
