@@ -86,8 +86,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verb
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_iterations 300 -verbose
 puts "final_repair: [add_strong_drivers final_strong [limit_violations]] nets over a limit get a strong driver"
-# diodes at the SRAM pins
-# They are added after the last repair that can put a gate on an SRAM net.
+# diodes at the SRAM pins of the gates that the repairs added
 set diode_reach 30.0
 set macro_diodes [add_macro_diodes macro $diode_reach]
 detailed_placement

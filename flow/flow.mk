@@ -36,7 +36,8 @@ CTS_KEY := $(call chain_hash,$(PLACE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DI
 GLOBAL_ROUTE_KEY := $(call chain_hash,$(CTS_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/global_route.tcl)
 DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/detail_route.tcl)
 ROUTE_REPAIR_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/route_repair.tcl)
-ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/antenna.tcl)
+ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/macro_diodes.tcl \
+    $(FLOW_DIR)/antenna.tcl)
 FINAL_REPAIR_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/final_repair.tcl)
 FINISH_KEY := $(call chain_hash,$(FINAL_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
 
