@@ -13,7 +13,7 @@ OUTPUT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))
 
 class Scenario:
     def __init__(self, name, height, seed, origin, shifts, coefficients, weights, density, nodes,
-                 pool_per_row=16, first_density_row=0, first_tile=0, overflow=None):
+                 pool_per_row=16, first_density_row=0, first_tile=0, overflow=None, rounding=False):
         self.name = name
         self.height = height
         self.seed = seed
@@ -30,11 +30,12 @@ class Scenario:
         self.first_tile = first_tile
         # which adds may exceed 2^24 - 1: none, "write" or "emit" alone, or "both"
         self.overflow = overflow
+        self.rounding = rounding
 
 
 SCENARIOS = [
     Scenario("wl", 8, 11, (0x0A3F00, 0x1C2000), (2, 3), "gaussian", "realistic", "pattern", False),
-    Scenario("sa", 4, 23, (0x003100, 0x000C00), (1, 2), "gaussian", "mixed", "random", True),
+    Scenario("sa", 4, 23, (0x003100, 0x000C00), (1, 2), "gaussian", "mixed", "random", True, rounding=True),
     Scenario("sb", 5, 37, (0xFFC000, 0xFFFE00), (0, 1), "random", "large", "extreme", True),
     Scenario("jump", 14, 41, (0x200000, 0x300000), (3, 4), "gaussian", "realistic", "pattern", False),
     Scenario("deep", 22, 53, (0x000800, 0x004000), (2, 3), "gaussian", "mixed", "pattern", False),
@@ -174,6 +175,63 @@ def pool_shot(config, row, index, generator):
     return shot
 
 
+# rounding shots
+# Each interpolation step takes the floor of a product over 256. A shot whose
+# product lies one below a multiple of 256 shows any rounding error in that
+# step, but random fractions give one rarely: the product's low byte must be
+# all ones, and the later steps must carry the change to the output. The file
+# holds nine shots for each cell row r below the last at 9r + k, three steps
+# for each of the dose factor and the x and y offsets.
+
+def stepped_value(corners, fraction_x, fraction_y, step):
+    # the interpolation with the product of one step one higher before its floor:
+    # step 0 along x in row r, step 1 along x in row r + 1, step 2 along y
+    p00, p01, p10, p11 = corners
+    q0 = p00 + (((p01 - p00) * fraction_x + (step == 0)) >> 8)
+    q1 = p10 + (((p11 - p10) * fraction_x + (step == 1)) >> 8)
+    return q0 + (((q1 - q0) * fraction_y + (step == 2)) >> 8)
+
+
+def rounding_shot(config, field, row, quantity, step, generator):
+    shift_x = 8 + config.x_shift
+    shift_y = 8 + config.y_shift
+    columns = list(range(model.COLUMNS - 1))
+    generator.shuffle(columns)
+    for column in columns:
+        corners = tuple(field[r][c][quantity] for r in (row, row + 1) for c in (column, column + 1))
+        fractions = list(range(256))
+        generator.shuffle(fractions)
+        for fraction in fractions:
+            # the other fraction puts the product of this step one below a multiple of 256
+            if step < 2:
+                difference = corners[2 * step + 1] - corners[2 * step]
+                if difference % 2 == 0:
+                    break
+                fraction_x = -pow(difference, -1, 256) % 256
+                fraction_y = fraction
+            else:
+                fraction_x = fraction
+                q0 = corners[0] + (((corners[1] - corners[0]) * fraction_x) >> 8)
+                q1 = corners[2] + (((corners[3] - corners[2]) * fraction_x) >> 8)
+                if (q1 - q0) % 2 == 0:
+                    continue
+                fraction_y = -pow(q1 - q0, -1, 256) % 256
+            u = (column << shift_x) | (fraction_x << config.x_shift) | generator.getrandbits(config.x_shift)
+            v = (row << shift_y) | (fraction_y << config.y_shift) | generator.getrandbits(config.y_shift)
+            shot = model.make_shot(config.origin_x + u, config.origin_y + v, generator.getrandbits(16))
+            assert model.shot_cell(shot, config) == (row, column, fraction_x, fraction_y), "rounding shot left its cell"
+            exact = model.interpolate(*corners, fraction_x, fraction_y)
+            stepped = stepped_value(corners, fraction_x, fraction_y, step)
+            if quantity == model.DOSE:
+                dose = model.shot_fields(shot)[2]
+                visible = min((dose * exact) >> 15, 65535) != min((dose * stepped) >> 15, 65535)
+            else:
+                visible = exact != stepped
+            if visible:
+                return shot
+    raise AssertionError("no rounding shot in row %d for quantity %d, step %d" % (row, quantity, step))
+
+
 def build(scenario):
     generator = random.Random(scenario.seed)
     height = scenario.height
@@ -218,6 +276,11 @@ def build(scenario):
     for row in range(height):
         for index in range(scenario.pool_per_row):
             shots.append(pool_shot(config, row, index, generator))
+    rounding_shots = []
+    if scenario.rounding:
+        rounding_shots = [rounding_shot(config, field, row, quantity, step, generator)
+                          for row in range(height - 1) for quantity in (model.DOSE, model.OFFSET_X, model.OFFSET_Y)
+                          for step in range(3)]
     node_shots = []
     if scenario.nodes:
         node_shots = [node_shot(config, row, column, model.UNITY_DOSE) for row in range(height) for column in range(model.COLUMNS)]
@@ -234,6 +297,8 @@ def build(scenario):
     }
     for suffix, revision_field in fields.items():
         files["pool" + suffix] = ["%016x%016x" % (shot, model.correct_shot(shot, revision_field, config)) for shot in shots]
+        if rounding_shots:
+            files["rounding" + suffix] = ["%016x%016x" % (shot, model.correct_shot(shot, revision_field, config)) for shot in rounding_shots]
         if node_shots:
             lines = []
             for shot in node_shots:

@@ -6,6 +6,7 @@ module fcc_tb;
     localparam int DENSITY_MAX = 44 * 128;
     localparam int NODES_MAX = 14 * 128;
     localparam int TILE_WORDS_MAX = 96;
+    localparam int ROUNDING_PER_ROW = 9;
 
     localparam logic [11:0] REG_CONTROL = 12'h000;
     localparam logic [11:0] REG_STATUS = 12'h004;
@@ -272,6 +273,7 @@ module fcc_tb;
     logic [127:0] nodes_mem [0:NODES_MAX-1];
     logic [127:0] pool_other_mem [0:POOL_MAX-1];
     logic [127:0] nodes_other_mem [0:NODES_MAX-1];
+    logic [127:0] rounding_mem [0:POOL_MAX-1];
     bit scenario_overflows = 1'b0;
     string scenario_name = "";
     int scenario_height = 2;
@@ -558,6 +560,8 @@ module fcc_tb;
     longint tag_accept_cycle [0:255];
     bit field_count_active = 1'b0;
     int field_writes = 0;
+    bit field_writes_barred = 1'b0;
+    int barred_start_count = 0;
     logic [6:0] floor_sampled_previous = 7'd0;
 
     initial begin
@@ -603,6 +607,18 @@ module fcc_tb;
                     fail($sformatf("shot_in_row_limit %0d with %0d field nodes written, expected at least %0d", shot_in_row_limit, field_writes, need_writes));
                 end
             end
+        end
+
+        // A core reset ends the stripe and empties the density path, so no field node is written
+        // and shot_in_ready stays high until a start is taken after the reset.
+        if (core_quiet) begin
+            field_writes_barred = 1'b1;
+            barred_start_count = start_handshakes;
+        end else if (start_handshakes != barred_start_count) begin
+            field_writes_barred = 1'b0;
+        end
+        if (monitors_armed && field_writes_barred && !core_quiet && shot_in_ready !== 1'b1 && shot_expected.size() <= 6) begin
+            fail("shot_in_ready low after a core reset, with no start taken since");
         end
 
         // limit changes, for the throughput window
@@ -1150,6 +1166,9 @@ module fcc_tb;
                 if (name == "sa" || name == "sb" || name == "probe" || name == "ring") begin
                     $readmemh({path, "nodes.hex"}, nodes_mem);
                 end
+                if (name == "sa") begin
+                    $readmemh({path, "rounding.hex"}, rounding_mem);
+                end
             end
             scenario_name = name;
             scenario_height = int'(config_mem[0]);
@@ -1265,7 +1284,7 @@ module fcc_tb;
             end
         endtask
 
-        static task automatic queue_stripe_shots(bit nodes, int pool_rounds);
+        static task automatic queue_stripe_shots(bit nodes, int pool_rounds, bit rounding = 1'b0);
             entry_t entry;
             int index;
             @(negedge core_clk);
@@ -1284,6 +1303,11 @@ module fcc_tb;
                         entry = shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, (row < 127) ? row : 126, pool_mem[index]);
                         entry.differs = scenario_overflows && pool_mem[index] !== pool_other_mem[index];
                         shot_program.push_back(entry);
+                    end
+                end
+                if (rounding && row < scenario_height - 1) begin
+                    for (int k = 0; k < ROUNDING_PER_ROW; k++) begin
+                        shot_program.push_back(shot_entry(WAIT_LIMIT, EXPECT_IN_ORDER, row, row, rounding_mem[row * ROUNDING_PER_ROW + k]));
                     end
                 end
             end
@@ -1441,14 +1465,14 @@ module fcc_tb;
 
         // resets
 
-        static task automatic reset_pulse(int kind, bit flush);
+        static task automatic reset_pulse(int kind, bit flush, int core_length = 4);
             fork
                 begin
                     if (kind == RESET_CORE || kind == RESET_BOTH) begin
                         @(negedge core_clk);
                         core_rst_n = 1'b0;
                         core_reset_edge = cycle;
-                        repeat (4) @(posedge core_clk);
+                        repeat (core_length) @(posedge core_clk);
                         @(negedge core_clk);
                         core_rst_n = 1'b1;
                     end
@@ -1799,7 +1823,8 @@ module fcc_tb;
             @(negedge core_clk);
             density_extra = 1'b1;
             start_stripe(1);
-            queue_stripe_shots(1'b1, 1);
+            // rounding shots put the product of each interpolation step one below a multiple of 256
+            queue_stripe_shots(1'b1, 1, 1'b1);
             wait_density_done();
 
             step = "the second stripe's registers are written while the first one runs";
@@ -2440,6 +2465,28 @@ module fcc_tb;
             sweep_window_write(RESET_CORE);
             sweep_window_read(RESET_CORE);
             sweep_start(RESET_CORE);
+
+            // lengths 4 to 11 end the reset at every cycle of an eight-cycle node interval
+            step = "core resets of 4 to 11 cycles after a finished stripe";
+            clear_flags();
+            set_floor(0);
+            start_stripe(1);
+            queue_stripe_shots(1'b0, 1);
+            finish_stripe();
+            set_floor(0);
+            for (int length = 4; length <= 11; length++) begin
+                step = $sformatf("core reset of %0d cycles after a finished stripe, a shot offered in the first cycle after it", length);
+                reset_pulse(RESET_CORE, 1'b1, length);
+                push_entry(shot_entry(WAIT_NONE, EXPECT_OUT_OF_ORDER, 0, 0, pool_pair(0, length), 3));
+                wait_shots_idle();
+                if (tag_accept_cycle[3] != core_reset_edge + length + 3) begin
+                    fail($sformatf("shot offered in the first cycle after a core reset of %0d cycles taken %0d edges after the reset began, expected %0d",
+                                   length, tag_accept_cycle[3] - core_reset_edge, length + 3));
+                end
+                wait_cycles(40);
+            end
+            read_expect(REG_ORDER_COUNT, 32'd1);
+            read_expect(REG_STATUS, 32'h100);
         endtask
 
         static task automatic test_ctrl_reset();
