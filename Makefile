@@ -171,7 +171,8 @@ eco-test: eco-sources
 # ECO_BASE is a routed build folder with final.odb, synth.v and final_*.spef.
 ECO_DIR ?= build/eco/fcc
 ECO_BASE ?= build/fcc
-ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/routed.tcl flow/macro_diodes.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_logic.tcl flow/common.tcl flow/corners.tcl flow/extract.tcl flow/routed.tcl flow/macro_diodes.tcl flow/gds_antennas.tcl \
+    flow/checks.mk scripts/antenna_gds/check_antenna_gds.py
 ECO_COUNT_DIR ?= $(ECO_DIR)/checks
 ECO_STAMP := $(ECO_DIR)/stamps/eco
 

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] gds_antennas.tcl]
 
 set base_dir $::env(FCC_ECO_BASE)
 read_db $base_dir/final.odb
@@ -1094,6 +1095,10 @@ foreach inst $new_registers {
         [$inst getName] [$leaf_buffer getName] [microns [distance $inst $leaf_buffer]] \
         [$before getName] [microns [distance $inst $before]] [$after getName] [microns [distance $inst $after]]]
 }
+
+# antenna rounds on the stream
+set stream_rounds 3
+repair_gds_antennas eco $stream_rounds $fill_cells
 
 save_stage final
 write_def $build/final.def

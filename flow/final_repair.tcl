@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
+source [file join [file dirname [info script]] gds_antennas.tcl]
 
 # The route repair once more, on the antenna stage's database. In the first
 # closing run of the rebuilt tree, the antenna stage's diode round left one SRAM
@@ -113,5 +114,9 @@ puts "final_repair: $round antenna repair rounds"
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
+
+# antenna rounds on the stream
+set stream_rounds 3
+repair_gds_antennas final_repair $stream_rounds $fill_cells
 
 save_stage final_repair

@@ -38,7 +38,8 @@ DETAIL_ROUTE_KEY := $(call chain_hash,$(GLOBAL_ROUTE_KEY),$(COMMON_TCL) $(CORNER
 ROUTE_REPAIR_KEY := $(call chain_hash,$(DETAIL_ROUTE_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/route_repair.tcl)
 ANTENNA_KEY := $(call chain_hash,$(ROUTE_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/macro_diodes.tcl \
     $(FLOW_DIR)/antenna.tcl)
-FINAL_REPAIR_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/final_repair.tcl)
+FINAL_REPAIR_KEY := $(call chain_hash,$(ANTENNA_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/gds_antennas.tcl \
+    $(FLOW_DIR)/checks.mk $(FCC_ROOT)/scripts/antenna_gds/check_antenna_gds.py $(FLOW_DIR)/final_repair.tcl)
 FINISH_KEY := $(call chain_hash,$(FINAL_REPAIR_KEY),$(COMMON_TCL) $(CORNERS_TCL) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/finish.tcl)
 
 STAMPS := $(BUILD)/stamps

@@ -3,6 +3,7 @@
 
 usage: check_antenna_gds.py REPORT.lyrdb LAYOUT.def LEF...
 """
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -67,7 +68,7 @@ def read_components(def_name, sizes):
                     width, height = height, width
                 x = int(match.group(2)) / units
                 y = int(match.group(3)) / units
-                components.append((words[1].replace("\\", ""), master, x, y, x + width, y + height))
+                components.append((words[1], master, x, y, x + width, y + height))
     if units is None or not inside:
         fail("no units or components in " + def_name)
     return components
@@ -101,6 +102,7 @@ def main():
     components = read_components(def_name, read_sizes(lef_names))
     marked = {}
     markers = 0
+    marker_rows = []
     for item in root.iter("item"):
         category = item.findtext("category").strip("'")
         values = [value.text or "" for value in item.iter("value")]
@@ -120,6 +122,7 @@ def main():
             if match and match.group(1) == tag:
                 ratio = float(match.group(2))
         name, master = owner(components, x, y)
+        marker_rows.append("%s,%s,%.3f,%.3f,%s\n" % (name, master, x, y, category))
         entry = marked.setdefault(name, {"master": master, "gates": set(), "worst": None})
         entry["gates"].add((round(x, 3), round(y, 3)))
         if ratio is not None and limits.get(category):
@@ -130,12 +133,17 @@ def main():
             entry["worst"] = (0.0, None, category, limits.get(category))
         markers += 1
 
+    # every marked gate, for the flow's repair rounds
+    with open(os.path.join(os.path.dirname(report_name), "markers.csv"), "w") as handle:
+        handle.write("instance,master,x,y,category\n")
+        handle.writelines(marker_rows)
+
     for name in sorted(marked):
         entry = marked[name]
         excess, ratio, category, limit = entry["worst"]
         figure = "%.1f against %g" % (ratio, limit) if ratio is not None else "no ratio given"
         print("antenna_gds: %s (%s): %d gates marked, worst %s, %s" %
-              (name, entry["master"], len(entry["gates"]), category, figure))
+              (name.replace("\\", ""), entry["master"], len(entry["gates"]), category, figure))
     if markers:
         fail("%d markers on %d instances" % (markers, len(marked)))
     print("ANTENNA_GDS PASS: no marker in %d categories, %d instances placed" % (len(limits), len(components)))
