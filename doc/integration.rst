@@ -15,11 +15,11 @@ Views
 ``build/eco/fcc/views/`` with ``make views VIEWS_LAYOUT=build/eco/fcc``;
 ``make signoff`` writes both. Every file of one folder
 belongs to the same layout, and views of the two revisions must not be mixed.
-The views of both revisions of release 1.2 come from its closing run
-(``make signoff`` of 3960d18, then 6118909, README): the base layout of the
-repaired RTL and the ECO layout made on it by the ECO script. The views of
-releases 1.1 and 1.0 are rebuilt by ``make signoff`` on a checkout of their
-commits; views of different releases must not be mixed. The project's own
+The views of both revisions of release 1.3 come from its closing run
+(``make signoff`` at e44d09f, README): the base layout with antenna diodes
+at the SRAMs and the ECO layout made on it by the ECO script. The views of
+releases 1.2, 1.1 and 1.0 are rebuilt by ``make signoff`` on a checkout of
+their commits; views of different releases must not be mixed. The project's own
 clock-skew check fails on every layout named here (Clocks, below).
 
 .. list-table::
@@ -139,10 +139,10 @@ models contain no path between the two clocks, so chip timing cannot check
 the bound through them, and the chip's clock tree must keep it.
 
 The bound applies at the pins. The block's two trees are built towards one
-insertion delay, and on the base layout of release 1.2 their mean arrivals
-differ by 0.054 ns at slow (0.099 ns at typical, 0.122 ns at fast), but
-single registers of the two clocks differ in arrival by up to 0.397 ns at the
-slow corner (0.364 ns in release 1.1), against the project's own bound of
+insertion delay, and on the base layout of release 1.3 their mean arrivals
+differ by 0.055 ns at slow (0.100 ns at typical, 0.123 ns at fast), but
+single registers of the two clocks differ in arrival by up to 0.396 ns at the
+slow corner (0.397 ns in release 1.2, 0.364 ns in release 1.1), against the project's own bound of
 0.10 ns, which stays open (README). The crossings are timed inside the
 block with the real trees, so this difference is in their signed-off timing,
 not in the chip's budget. The models give each
@@ -366,8 +366,9 @@ the README.
    * - DRC and LVS
      - The SRAMs are the kit's black boxes, and the bit cells are empty in
        their layouts.
-   * - Routing and antenna checks at the SRAMs
-     - The SRAMs' LEF abstracts.
+   * - Routing and sign-off's antenna check at the SRAMs
+     - The SRAMs' LEF abstracts. The project's ``antenna-gds`` check reads
+       the SRAMs' layouts instead.
    * - Timing at the fast corner
      - The kit's fast SRAM views, characterised at -55 C, with standard cells
        at -40 C.

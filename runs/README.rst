@@ -495,3 +495,30 @@ fast corner. A dash means the stage that gives the figure was not reached.
      - 0
      - DRC and LVS pass
      - SIGNOFF PASS fcc (30 checks) and SIGNOFF PASS fcc_eco (31 checks); fails only the listed clock-skew steps; 31 min, exit 2
+   * - `release 1.2's flow, antennas on the GDS <sram_antenna_diodes.rst>`_, from the run below's route repair database
+     - 6eedce0
+     - GDS, antenna-gds
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - antenna-gds fails on 3 gates' nets (worst 230.4 against 200 on Metal4, an SRAM address input); check_antennas finds none
+   * - `first run with diodes at the SRAMs <sram_antenna_diodes.rst>`_, from an empty folder, then make signoff
+     - 5bb6b15, e7403b8
+     - GDS, views, sign-off, ECO
+     - +0.312 / +0.207
+     - 0
+     - +0.047
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc (30) and fcc_eco (31); antenna-gds fails on one SRAM data net (201.1 against 200, a Metal5 jog between pin and diode); 2,427 diodes at the SRAMs
+   * - `closing run of release 1.3 <sram_antenna_diodes.rst>`_, make signoff in the first run's folder
+     - e44d09f
+     - GDS, views, sign-off, ECO
+     - +0.312 / +0.205
+     - 0
+     - +0.047
+     - 0
+     - 0 router, DRC and LVS pass
+     - SIGNOFF PASS fcc (30 checks) and SIGNOFF PASS fcc_eco (31 checks); antenna-gds passes on both after one stream round on the base; fails only the listed clock-skew steps; 44.09 / 44.19 mW; 1 h 32 min, exit 2
